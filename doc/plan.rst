@@ -1,0 +1,572 @@
+LAPIDARY-FXAP design plan
+=========================
+
+LAPIDARY-FXAP is a multichannel filtered-x affine-projection controller for
+road noise. Every 4 kHz control sample it takes 6 accelerometer references
+and 8 error-microphone samples from the audio DSP, returns 4 anti-noise
+samples, and adapts 24 control filters of 128 taps with an affine-projection
+update of order 8. The block is hardened flat in IHP SG13G2 at 129.024 MHz
+(7.7505 ns), the clock that the SoC also uses for its 48 kHz audio
+(2,688 cycles a sample). One control sample lasts 32,256 cycles.
+
+This document is the specification of the block. The ports and registers are
+listed in the interface description, and the findings of the design review
+with their fixes are in the design review table. The reference model
+(``model/fxap_model.py``) follows the arithmetic given here bit for bit.
+
+Signal processing
+-----------------
+
+Indices and streams
+~~~~~~~~~~~~~~~~~~~
+
+You can think of the controller as 24 FIR filters, one for each pair of a
+reference ``r`` (0 to 5) and a speaker ``s`` (0 to 3), and 32 fixed FIR
+models of the secondary path from each speaker to each microphone ``m``
+(0 to 7). The indices used in the rest of this document are:
+
+======================  ================================  =========
+Object                  Index                             Count
+======================  ================================  =========
+Control filter          ``f = 4 r + s``                   24
+Secondary-path model    ``M = 4 m + s``                   32
+Filtered reference      ``q = 8 f + m``                   192
+Control sample          ``n``, counted from 0 after a     \-
+                        memory clear
+======================  ================================  =========
+
+All samples are 16-bit two's complement values with 15 fraction bits. The
+notation below uses integers throughout, so a sample is an integer in
+[-32768, 32767].
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Three operations appear in every formula below.
+
+``rsh(v, k)``
+   Rounding arithmetic right shift, ``floor((v + 2^(k-1)) / 2^k)`` for
+   ``k > 0``. A negative ``k`` is a left shift by ``-k``, and ``k = 0``
+   leaves ``v`` unchanged.
+
+``satN(v)``
+   Saturation to an N-bit two's complement range
+   [``-2^(N-1)``, ``2^(N-1) - 1``].
+
+``wrap48(v)``
+   The value modulo ``2^48``, read back as a signed 48-bit number.
+
+Accumulators in the lanes are 48 bits wide and saturate after each addition,
+so every sum that is written ``sat48(...)`` below is accumulated in the
+stated order with ``acc = sat48(acc + product)``. With the sizes of this
+design no lane sum can reach the saturation bound, so the order never changes
+a result, but the model keeps it anyway.
+
+Filtered reference
+~~~~~~~~~~~~~~~~~~
+
+The secondary-path model ``S[M][t]`` (``t`` = 0 to 63) is a 16-bit
+coefficient with 15 fraction bits. For every stream ``q = 8 f + m`` with
+``f = 4 r + s``::
+
+   acc     = sum over t = 0..63 of S[4 m + s][t] * x[r](n - t)      (sat48)
+   xf[q](n) = sat16(rsh(acc, 15))
+
+Samples before the first control sample after a clear are zero.
+
+Output
+~~~~~~
+
+Each weight ``W[f][k]`` (``k`` = 0 to 127) is a 32-bit value with 31
+fraction bits. The lanes use only its upper 24 bits,
+``wh(W) = floor(W / 2^8)``. The anti-noise sample of speaker ``s`` for
+control sample ``n`` is::
+
+   y[s](n) = sat16(rsh(sat48(Y[s] + T[s]), 23))
+   T[s]    = sum over r = 0..5 of wh(W[4 r + s][0]) * x[r](n)
+
+``Y[s]`` is the partial sum that the weight update of sample ``n - 1``
+left behind (see below), and zero for ``n = 0``. ``T[s]`` is summed
+exactly. ``Y[s]`` is set to zero once the four samples have been formed.
+
+Gram matrix
+~~~~~~~~~~~
+
+For each microphone the block keeps row 0 of the Gram matrix of the
+filtered-reference vectors, as 8 exact lags::
+
+   G[m][j](n) = sum over f = 0..23, k = 0..127 of xf[8f+m](n-k) * xf[8f+m](n-j-k)
+
+It is updated each control sample from the newest and the oldest samples::
+
+   new[j] = sum over f of xf[8f+m](n)     * xf[8f+m](n-j)         (sat48)
+   old[j] = sum over f of xf[8f+m](n-128) * xf[8f+m](n-128-j)     (sat48)
+   G[m][j](n) = wrap48(G[m][j](n-1) + new[j] - old[j])
+
+Because the sum wraps instead of saturating, each downdate cancels its update
+exactly, and ``G`` equals the direct windowed sum at every sample. The largest
+diagonal value is ``24 * 128 * 2^30``, about ``2^41.6``, so the 48-bit word
+never wraps in use.
+
+Rows 1 to 7 are not computed again. Row ``i`` of sample ``n`` is row 0 of
+sample ``n - i``, shifted right by ``i`` lags, so the block keeps the rounded
+row-0 vectors of the 7 previous samples::
+
+   g32(v)     = sat32(rsh(v, 16))
+   H[m][i][l] = g32(G[m][l](n - i))      for i = 1..7, l = 0..7-i
+
+``H`` is zero for samples before the first after a clear.
+
+Solve
+~~~~~
+
+For each microphone the block solves the regularized system
+``(A + delta I) u = e`` by an LDL-transpose factorization. The inputs are:
+
+* ``a[i][j] = g32(G[m][j-i](n))`` for ``i = 0``, and ``H[m][i][j-i]`` for
+  ``1 <= i <= j``, mirrored for ``i > j``. On the diagonal,
+  ``a[i][i] = sat32(a[i][i] + delta)``, where ``delta`` is the
+  REGULARIZATION register (at least 64).
+* ``e[i] = err[m](n - i)``, the last 8 error samples of the microphone.
+
+The matrix is first scaled so that its largest diagonal entry lies in
+[``2^29``, ``2^30``)::
+
+   dmax   = max over i of a[i][i]
+   sh     = 29 - floor(log2(dmax))          (from -1 to 23)
+   b[i][j] = sat32(rsh(a[i][j], -sh))
+
+The factorization then works on 32-bit values in three formats: the scaled
+matrix, ``D`` and the intermediate ``t`` with 30 fraction bits, ``L`` with 20
+fraction bits, and the solution with 6 fraction bits. Sums of products are
+formed exactly and rounded once::
+
+   for j = 0..7:
+       D[j]  = max(1, sat32(rsh(b[j][j] * 2^20 - sum over k<j of L[j][k] * t[j][k], 20)))
+       for i = j+1..7:
+           t[i][j] = sat32(rsh(b[i][j] * 2^20 - sum over k<j of L[i][k] * t[j][k], 20))
+       z[j]  = leading-zero count of D[j] as a 31-bit value (30 - floor(log2 D[j]))
+       r[j]  = floor(2^46 / (D[j] * 2^z[j]))                 (2^15 to 2^16)
+       for i = j+1..7:
+           L[i][j] = sat32(rsh(t[i][j] * r[j], 26 - z[j]))
+
+   for i = 0..7:      v[i] = sat32(rsh(e[i] * 2^26 - sum over k<i of L[i][k] * v[k], 20))
+   for i = 0..7:      w[i] = sat32(rsh(v[i] * r[i], 16 - z[i]))
+   for i = 7..0:      u[i] = sat32(rsh(w[i] * 2^20 - sum over k>i of L[k][i] * u[k], 20))
+   for i = 0..7:      c[m][i] = sat24(rsh(mu * u[i], 23 - sh))
+
+``mu`` is the STEP_SIZE register (16 bits, step size ``mu / 2^16``). The
+reciprocal ``r[j]`` is exact to the floor, so it has 16 significant bits.
+Clamping ``D`` at 1 and the floor on ``delta`` make sure that the reciprocal
+unit never sees zero. The 64 coefficients ``c[m][p]`` are 24-bit values,
+``mu`` times the affine-projection solution with 30 fraction bits.
+
+Weight update
+~~~~~~~~~~~~~
+
+Every weight is updated once a control sample::
+
+   acc = sum over m = 0..7, p = 0..7 of c[m][p] * xf[8f+m](n-p-k)     (sat48, m outer, p inner)
+   W[f][k] = sat32(W[f][k] - rsh(acc, 14))     while MODELS_VALID is 1
+   W[f][k] = 0                                 while MODELS_VALID is 0
+
+While the models are not valid the output is therefore silent from the next
+control sample on, and the weights cannot adapt with random or test data in
+the model bank.
+
+The next output is accumulated from the new weights as they are written. Each
+block of ``LANES`` consecutive taps of filter ``f`` adds::
+
+   Y[s] = sat48(Y[s] + sum over the block's taps k >= 1 of wh(W[f][k]) * x[r](n + 1 - k))
+
+with ``s = f mod 4`` and ``r = f div 4``, blocks in the order of the schedule
+below. Tap 0 needs ``x[r](n + 1)``, which arrives with the next sample, and is
+added as ``T[s]`` then.
+
+Sample input
+~~~~~~~~~~~~
+
+Each control sample arrives as 14 stream words, channels 0 to 5 for the
+references and 6 to 13 for the microphones, in that order. A word with a
+channel number of 14 or more is dropped and counted in ERR_CHANNEL. A word
+whose channel is valid but not the next one expected is dropped and counted
+in ERR_ORDER, and the block keeps waiting for the expected channel. If the
+DSP offers channel 0 while the previous control sample is still being
+processed, the word waits (sample_ready is low) and ERR_OVERRUN counts one,
+once for each control sample that waited.
+
+Architecture
+------------
+
+Units
+~~~~~
+
+===================  ===========================================================
+Unit                 Contents
+===================  ===========================================================
+Sample input         Stream slave, channel checks, the 6 reference staging
+                     registers, reference-history writes and the error history
+                     (8 microphones, 8 samples each).
+Sequencer            The schedule below. It owns every bank address, the
+                     crossbar selects, the memory clear and the MBIST grant.
+Operand crossbar     One 64-bit word a cycle from any bank to the lanes'
+                     shadow window or coefficient registers, registered at its
+                     inputs (the capture registers beside the macros) and at
+                     its output, reduced in a tree of two-input stages.
+Lane array           ``LANES`` lanes, each a 16 x 24 multiplier in two pipeline
+                     stages, a 48-bit saturating accumulator that closes in one
+                     cycle, and six accumulator registers. The window register
+                     shifts samples from lane to lane, and the shadow window is
+                     filled one word (4 samples) a cycle. An adder tree sums
+                     the lanes into the four speaker totals ``Y[s]``.
+Gram and solve       Row-0 update, the history ``H``, the scaling, the
+                     LDL-transpose solve with its pipelined reciprocal unit,
+                     and the 64 step-scaled coefficients for the lanes.
+Anti-noise output    A buffer of 4 words and the stream master.
+AXI slave            AXI4-Lite register file on axi_clk.
+MBIST                March over all 19 macros, the functional-port test, pass
+                     flags, and the request and grant with the sequencer.
+TAP                  IEEE 1149.1 controller with a 4-bit instruction register.
+Clock and reset      axi_clk gate, reset synchronizers, scan bypass.
+===================  ===========================================================
+
+Schedule of one control sample
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The phases run in the order below. The output phase starts once reference 5
+has been accepted and the previous sample's update has ended. The other
+phases start once microphone 7 has been accepted and the output phase has
+formed its four samples. Budgets are in clk cycles, with ``P = ceil(32 /
+LANES)`` passes of the filtered-x and ``B = ceil(128 / LANES)`` blocks a
+filter. The testbench fails a phase that exceeds its budget.
+
+==================  ============================================  ==============  ===========
+Phase               Mapping                                       Budget          At 16 lanes
+==================  ============================================  ==============  ===========
+Output              Reads ``W[f][0]`` of the 24 filters from the  100             about 40
+                    weight banks, forms ``T[s]`` on the lanes and
+                    the tree, and loads the output buffer.
+                    Counted from the acceptance of reference 5
+                    to the first output word offered.
+Filtered-x          Lane ``l`` of pass ``p`` holds model          ``P (384 +      1,024
+                    ``M = p LANES + l`` at one tap while the six  6 LANES) + 64``
+                    reference samples of that lag are broadcast,
+                    one accumulator a reference. The ``6 LANES``
+                    results of a pass are written one a cycle.
+Gram                For each stream the 16 consecutive slots      1,000           about 970
+                    from ``n - 7`` to ``n + 8`` (4 or 5 words)
+                    go into the shadow window. Lanes 0 to 7 form
+                    ``new[j]``, lanes 8 to 15 ``old[j]``.
+Solve               8 solves, interleaved by microphone.          2,000           under 2,000
+                    Counted from the last row-0 write to the
+                    last coefficient.
+Update              For each filter, block and microphone, 8      ``24 B 65 +     12,544
+                    multiply-accumulate cycles while the next     64``
+                    window is loaded, and 1 cycle a block for the
+                    output term.
+Whole sample        From the acceptance of channel 0 to           32,256          about 16,700
+                    sample_ready high after the update.
+==================  ============================================  ==============  ===========
+
+The architecture's first estimates were 768 cycles for the filtered-x and for
+the Gram rows. The filtered-x needs another ``6 LANES`` cycles a pass to
+write its results, because every result goes to a different word. The Gram
+windows are not word-aligned in three samples out of four, so a stream takes
+5 reads, not 4. Both phases still fit the control sample with a wide margin.
+
+The update phase explains the size of the shadow window. A block of
+``LANES`` taps of one filter needs the ``LANES + 7`` samples from
+``n - bLANES`` backwards for each microphone. They span at most 7 words at
+16 lanes, which are read during the 8 multiply cycles of the previous
+microphone. So a block takes ``8 x 8 + 1 = 65`` cycles.
+
+The first anti-noise sample leaves within the output budget of 100 cycles,
+well inside the 600 cycles that the requirements allow. Accumulating the next
+output during the update is what makes this possible: a full 3,072-tap
+filter after the references would take 512 cycles with three weight banks.
+
+Memories
+--------
+
+Each of the 19 macros sits behind the SRAM wrapper, which ties A_DLY to 1,
+drives A_CLK and A_BIST_CLK from one gated clock, registers every functional
+input (address, data, mask, enables) in flip-flops beside the macro, and
+captures A_DOUT in a register with no logic in between. The MBIST buses are
+shared by all wrappers and registered once in the MBIST controller.
+
+=========  =================================  =====  ==================================================
+Bank       Macro                              Words  Contents
+=========  =================================  =====  ==================================================
+0 to 12    RM_IHPSG13_1P_512x64_c2_bm_bist    6,528  Filtered references, 136 slots of 16 bits a stream
+13 to 15   RM_IHPSG13_1P_512x64_c2_bm_bist    1,536  Weights, 2 a word
+16         RM_IHPSG13_1P_512x64_c2_bm_bist    512    Secondary-path models, 4 a word
+17         RM_IHPSG13_1P_256x48_c2_bm_bist    256    Reference history, 128 slots, 3 a word
+18         RM_IHPSG13_1P_256x64_c2_bm_bist    176    Gram row 0 and history ``H``
+=========  =================================  =====  ==================================================
+
+Bit ``16 i`` to ``16 i + 15`` of a word is field ``i``. The addresses are:
+
+Filtered references
+   Stream ``q`` lies in bank ``q div 15`` at words ``34 (q mod 15)`` to
+   ``34 (q mod 15) + 33``. Sample ``xf[q](n)`` is slot ``n mod 136``, in word
+   ``(n mod 136) div 4`` of the stream and field ``(n mod 136) mod 4``. The
+   136th slot keeps ``xf[q](n - 135)``, which the downdate of lag 7 reads
+   after ``xf[q](n)`` has been written. Words 510 and 511 of each bank are
+   unused, and so is the space of streams 192 to 194.
+Weights
+   ``W[f][k]`` lies in bank ``13 + f mod 3`` at word
+   ``64 (f div 3) + k div 2``, bits 0 to 31 for even ``k`` and 32 to 63 for
+   odd ``k``.
+Models
+   ``S[4 m + s][t]`` lies at word ``64 m + t``, field ``s``.
+Reference history
+   ``x[r](n)`` lies at word ``2 (n mod 128) + r div 3``, field ``r mod 3``.
+Gram
+   ``G[m][j]`` lies at word ``8 m + j``, bits 0 to 47, with bits 48 to 63
+   zero. ``H[m][i][l]`` is entry ``e`` of microphone ``m``, counted in the
+   order ``(1,0) ... (1,6), (2,0) ... (2,5), ..., (7,0)``, and lies at word
+   ``64 + 14 m + e div 2``, bits 0 to 31 for even ``e`` and 32 to 63 for odd
+   ``e``. Words 176 to 255 are unused.
+
+Memory clear
+~~~~~~~~~~~~
+
+After rst_n and after every MBIST run, the sequencer writes zero to every
+word of all 19 banks at once, 512 cycles. The model bank is cleared too, and
+MODELS_VALID is cleared, so random power-up contents or march patterns can
+never act as secondary-path models. During the clear sample_ready is low and
+model writes wait. The control-sample count ``n`` starts again at 0.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+=========  ===========  =========  ==========================================================
+Clock      Source       Period     Use
+=========  ===========  =========  ==========================================================
+clk        port clk     7.7505 ns  Everything but the TAP. 40 ns in shift and capture.
+axi_clk    clk gate     15.501 ns  AXI slave and its register file.
+tck        port         50 ns      TAP only, asynchronous to clk.
+           tap_tck
+=========  ===========  =========  ==========================================================
+
+The SoC's clock generator drives ``clock_phase`` high during the clk cycle
+before each rising edge of its own AXI clock. The block registers
+``clock_phase`` on clk and enables the axi_clk gate with the inverse of that
+register. Number the clk edges E1, E2 and so on, with the SoC's AXI clock
+rising at E2 and E4. ``clock_phase`` is high from E1 to E2, so its register is
+low from E1 to E2 and high from E2 to E3, and the gate passes E2 and E4.
+Passing the register itself would clock axi_clk at E3 and E5, in antiphase,
+where inputs driven 6.9 ns after E2 would keep only 0.85 ns to the next edge.
+The ``clock_phase`` register has no reset, so axi_clk runs through rst_n.
+
+Because axi_clk is a gated branch of the clk tree, every path between clk and
+axi_clk is synchronous and timed as such. The only asynchronous crossings
+are between tck and clk.
+
+Resets
+~~~~~~
+
+=============  ============================  ============  ====================================================
+Reset          Clears                        Minimum low   Effect when asserted alone
+=============  ============================  ============  ====================================================
+rst_n          All clk and axi_clk logic     4 clk cycles  Every port but the TAP stops accepting transfers.
+               outside the TAP                (31 ns)      axi_clk keeps running. A running MBIST is aborted,
+                                                           its pass flags read 0, and a start bit that is still
+                                                           set does not restart it. After release the memory
+                                                           clear runs, then samples are accepted again.
+tap_trst_n     The TAP: IR to IDCODE, the    1 tck cycle   The MBIST start bit falls, so a running test is
+               MBIST control register and    (50 ns)       aborted, the memories are cleared and the models
+               the status copy                             are marked invalid. Processing is not stopped.
+=============  ============================  ============  ====================================================
+
+rst_n is asserted asynchronously and released through a two-stage
+synchronizer on clk. Four clk cycles cover the synchronizer, two axi_clk
+edges for the AXI master's handshake, and the clock_phase register. While
+the synchronized reset is active, sample_ready, antinoise_valid,
+axi_awready, axi_wready, axi_arready, axi_bvalid and axi_rvalid are low. The
+first AXI transfer can be accepted on the first axi_clk edge after the
+release, and the first stream word once the memory clear has ended.
+
+tap_trst_n clears the TAP asynchronously. One tck cycle is longer than the
+three clk cycles that the start synchronizer needs to see the start level
+fall. The TAP also reaches Test-Logic-Reset with five tck cycles of TMS high.
+
+Modes
+~~~~~
+
+=======  ==============================================================================
+Mode     Setup
+=======  ==============================================================================
+func     ``scan_mode`` low, MBIST idle. The main mode.
+mbist    As func, with the MBIST start bit set from the TAP, at the functional clock.
+shift    ``scan_mode`` and ``scan_enable`` high, a 25 MHz test clock on clk.
+capture  ``scan_mode`` high and ``scan_enable`` low, 25 MHz on clk.
+=======  ==============================================================================
+
+``scan_mode`` bypasses the reset synchronizers, holds A_MEN and A_BIST_MEN
+of every macro low, and gates the scan outputs (they are low in func and
+mbist). Every clock gate is an ``sg13g2_slgcp_1`` whose test enable is
+``scan_enable``, so all gates are open during shift and act on their own
+enables during capture. There is no clock multiplexer in the block: the SoC
+drives its test clock on clk. The TAP works in every mode.
+
+Crossings
+~~~~~~~~~
+
+=====================  ===================================================================
+Crossing               Scheme
+=====================  ===================================================================
+MBIST start, tck->clk  Level, two-flop synchronizer. The test starts on its rising edge
+                       and is aborted if the level falls before the end.
+MBIST done, clk->tck   Level, two-flop synchronizer. On its rising edge the TAP copies
+                       the 19 pass flags, which are static by then.
+MBIST running          Level, two-flop synchronizer, status only.
+rst_n, tap_trst_n      Asynchronous assert, synchronized release (rst_n); tap_trst_n is
+                       asynchronous to the TAP, which has no clock during its reset.
+=====================  ===================================================================
+
+The pass flags reset to 0 and are set only when a complete test ends with no
+mismatch on that macro. If rst_n clears them while the TAP is copying, the
+copy can only read as not passed, so a reset never turns a failure into a
+pass.
+
+Memory test
+-----------
+
+A start request from the TAP is granted by the sequencer between control
+samples: a control sample that has begun is completed, and sample_ready stays
+low from the request until the clear after the test. All 19 macros are tested
+at once:
+
+1. Park: A_MEN and A_BIST_MEN are low for one cycle, A_BIST_EN rises, and
+   they stay low for one more cycle.
+2. March C- over the BIST port, ``up(w0) up(r0,w1) up(r1,w0) down(r0,w1)
+   down(r1,w0) up(r0)``, 10 operations a word, with the solid background and
+   then the checkerboard (``0x5555...`` on even words, ``0xAAAA...`` on odd
+   words), 10,240 cycles on the 512-word macros.
+3. Park again, and A_BIST_EN falls.
+4. Functional-port test through the wrappers' own input registers: walking
+   ones and zeros on the address (18 addresses written with distinct data and
+   read back), all-ones and all-zeros data on word 0, and a write under the
+   mask ``0x5555...`` over all-ones data. This covers the functional address,
+   data, mask and enable pins and the nets and hold cells before them, which
+   scan cannot observe because scan_mode holds A_MEN low.
+5. Done: each macro's pass flag is set if its comparator saw no mismatch,
+   then the memory clear runs and the models are marked invalid.
+
+A comparator at each read-data register compares the read word with the
+expected one. The MBIST control register has a fail-inject bit that inverts
+the expected data of every comparator, so that you can see every pass flag
+stay 0. The whole test, with the TAP accesses, takes about 11,000 clk cycles,
+within the 50,000 that the requirements allow.
+
+The macros' datasheet forbids any access in the cycle before and after a
+change of A_BIST_EN. The wrapper contains an assertion that fails on such an
+access.
+
+Test
+----
+
+Every clk flip-flop outside the TAP is replaced by ``sg13g2_sdfrbp_1`` after
+the floorplan, and 16 chains are stitched after the first global placement,
+ordered by placement, with lengths within 8 flops of each other. A
+``sg13g2_dllrq_1`` lockup latch is inserted wherever a chain passes from one
+clock-gate branch to another. The chains start at ``scan_in[i]`` and end at
+the AND with ``scan_mode`` in front of ``scan_out[i]``, which the RTL already
+contains.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+The macros take 2.716 mm2 (16 x 0.1501, 0.0878 for the Gram bank and 0.0747
+for the reference history, from their LEF outlines). With a standard-cell
+area of ``A`` at 62% utilization of the area beside the macros, the core is
+``2.716 + A / 0.62`` mm2, at an aspect ratio of 1.6:1. For the planned
+1.8 mm2 that is 5.62 mm2, 3.0 mm by 1.87 mm. The outline is set from the
+measured cell area at RTL freeze.
+
+A 512x64 macro is 784.48 um wide and 191.34 um high, with its signal pins on
+Metal2 along one long edge and obstructions on Metal1 to Metal4. Three macros
+fit in a row. There are three columns (A, B, C from the west) with 100 um
+channels, a 250 um strip on the west and a 100 um strip on the east. Each
+column has tiers of macros that face one of three logic bands:
+
+=============  ======================================================================
+Region         Contents
+=============  ======================================================================
+Band 1, south  Filtered-reference banks 0 to 5 (tier 1, pins north), MBIST and TAP
+Band 2         Lane array, final crossbar stage, sequencer. Faced by the three weight
+               banks and filtered-reference banks 6 to 8 (tiers 2 and 3).
+Band 3, north  Filtered-reference banks 9 to 12, the model bank and the Gram bank
+               (tiers 4 to 6), Gram and solve unit, AXI slave
+West strip     Sample input, the reference-history macro turned R90 with its pins to
+               the east, clock and reset entry, clock root at the southwest corner
+East strip     Anti-noise output
+=============  ======================================================================
+
+The bands are sized from the synthesized areas of their units, not equally.
+A lane is about 26,000 um2, so 16 lanes fill most of band 2, and the lanes
+continue into the channels where the band runs short. The first estimate is
+150 um for band 1, 330 um for band 2 and 240 um for band 3. The floorplan
+script prints each band's density.
+
+Pins
+~~~~
+
+Samples enter on the west edge, anti-noise leaves on the east, AXI is on the
+north edge, and the TAP and scan ports are on the south. clk, rst_n and
+clock_phase enter at the southwest corner, next to the SoC's clock
+generator.
+
+Clock tree
+~~~~~~~~~~
+
+The farthest sink is about 4.6 mm from the southwest pin. With stock wires
+that alone is about 2.9 ns, so the trunk and spine run on wide Metal4 and
+Metal5 wires with large buffers to keep the insertion delay under 3.0 ns and
+the skew under 0.6 ns over flip-flop, latch and macro clock pins. Clock gates
+are nodes of the tree and each drives about eight flip-flops directly, so the
+levels below each gate are budgeted separately.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+==================  ===============================================================
+Path                Budget at the slow corner
+==================  ===============================================================
+SRAM read           7.75 ns, less 0.23 ns uncertainty and 6.74 ns of A_CLK to A_DOUT
+                    with 5% derate, and the capture register's setup, leaves about
+                    0.38 ns for wire and skew. The macro clock can be scheduled up to
+                    0.2 ns early.
+SRAM input hold     1.05 ns on data, mask and address pins (0.41 ns at the fast
+                    corner) against about 0.33 ns of clock to output. About 5,100
+                    SRAM input pins would need a delay cell each, 4.7% of the cell
+                    area, so the repaired nets must stay under about 1,100 to keep
+                    half of the 2% hold-buffer budget for the rest.
+Lane accumulate     One cycle: 48-bit add, saturation and select.
+Ports               Samples and clock_phase 3.1 ns in, streams 3.5 ns out, AXI 6.9 ns
+                    in and 6.2 ns out against axi_clk, TAP 20 ns, scan 16 ns.
+==================  ===============================================================
+
+Power
+~~~~~
+
+The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
+straps, with Metal5 stripes across each macro's Metal4 supply pins. TopMetal1
+bars for both rails run along the north and south edges, and the inner bar is
+crossed by short Metal5 jumpers where the outer rail's straps pass. The
+turned reference-history macro is fed from TopMetal1 straps through stacked
+vias. The SoC feeds each rail through six taps, three on the north edge and
+three on the south, and these are the only sources of the IR-drop analysis.
+The block draws no TopMetal2.
+
+The update phase, with every lane and bank active, draws the most power. The
+static drop limit is 1.6% at the update-phase power, which is the
+requirement of 2% at 1.25 times that power, because the static drop scales
+with the current.
