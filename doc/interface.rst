@@ -103,7 +103,8 @@ Address   Name                Access  Reset       Function
 0x001C    MODEL_DATA_LO       RW      0           Bits 31:0 of the next model word
 0x0020    MODEL_DATA_HI       RW      0           Bits 63:32. A write stores the word at MODEL_ADDR and
                                                   then increments MODEL_ADDR.
-0x0024    MEM_SELECT          RW      0           Bits 4:0 bank (numbered as in the plan), bits 16:8 word
+0x0024    MEM_SELECT          RW      0           Bits 4:0 bank (numbered as in the plan), bits 16:8 word.
+                                                  Banks above 18 read 0. Banks 17 and 18 ignore word bit 8.
 0x0028    MEM_DATA_LO         RO      \-          A read fetches the selected word and returns bits 31:0
 0x002C    MEM_DATA_HI         RO      \-          Bits 63:32 of the word that the last MEM_DATA_LO read
                                                   fetched

@@ -58,9 +58,10 @@ Three operations appear in every formula below.
 
 Accumulators in the lanes are 48 bits wide and saturate after each addition,
 so every sum that is written ``sat48(...)`` below is accumulated in the
-stated order with ``acc = sat48(acc + product)``. With the sizes of this
-design no lane sum can reach the saturation bound, so the order never changes
-a result, but the model keeps it anyway.
+stated order with ``acc = sat48(acc + product)``. The filtered-x, Gram and
+update sums cannot reach the bound. The speaker totals ``Y[s]`` add up to 762
+products of up to ``2^38`` and can saturate with extreme weights, so their
+order is part of the specification.
 
 Filtered reference
 ~~~~~~~~~~~~~~~~~~
@@ -133,12 +134,13 @@ The matrix is first scaled so that its largest diagonal entry lies in
 [``2^29``, ``2^30``)::
 
    dmax   = max over i of a[i][i]
-   sh     = 29 - floor(log2(dmax))          (from -1 to 23)
+   sh     = 29 - floor(log2(dmax))          (from -1 to 23; at least 3 in use)
    b[i][j] = sat32(rsh(a[i][j], -sh))
 
 The factorization then works on 32-bit values in three formats: the scaled
 matrix, ``D`` and the intermediate ``t`` with 30 fraction bits, ``L`` with 20
-fraction bits, and the solution with 6 fraction bits. Sums of products are
+fraction bits, and the solution with 6 fraction bits relative to an integer
+error sample. Sums of products are
 formed exactly and rounded once::
 
    for j = 0..7:
@@ -146,7 +148,7 @@ formed exactly and rounded once::
        for i = j+1..7:
            t[i][j] = sat32(rsh(b[i][j] * 2^20 - sum over k<j of L[i][k] * t[j][k], 20))
        z[j]  = leading-zero count of D[j] as a 31-bit value (30 - floor(log2 D[j]))
-       r[j]  = floor(2^46 / (D[j] * 2^z[j]))                 (2^15 to 2^16)
+       r[j]  = floor(2^46 / (D[j] * 2^z[j]))                 (2^15 to 2^16, 17 bits)
        for i = j+1..7:
            L[i][j] = sat32(rsh(t[i][j] * r[j], 26 - z[j]))
 
@@ -156,7 +158,9 @@ formed exactly and rounded once::
    for i = 0..7:      c[m][i] = sat24(rsh(mu * u[i], 23 - sh))
 
 ``mu`` is the STEP_SIZE register (16 bits, step size ``mu / 2^16``). The
-reciprocal ``r[j]`` is exact to the floor, so it has 16 significant bits.
+reciprocal ``r[j]`` is exact to the floor. It reaches ``2^16`` when
+``D[j] 2^z[j]`` is exactly ``2^30`` (for example the clamped ``D = 1``), so
+it needs 17 bits.
 Clamping ``D`` at 1 and the floor on ``delta`` make sure that the reciprocal
 unit never sees zero. The 64 coefficients ``c[m][p]`` are 24-bit values,
 ``mu`` times the affine-projection solution with 30 fraction bits.
@@ -495,16 +499,23 @@ A 512x64 macro is 784.48 um wide and 191.34 um high, with its signal pins on
 Metal2 along one long edge and obstructions on Metal1 to Metal4. Three macros
 fit in a row. There are three columns (A, B, C from the west) with 100 um
 channels, a 250 um strip on the west and a 100 um strip on the east. Each
-column has tiers of macros that face one of three logic bands:
+column has six tiers of macros, and every macro faces one of three logic
+bands.
+
+Tier 1 lies on the south edge with its pins to the north, tiers 2 and 3 and
+tiers 4 and 5 stand back to back, and tier 6 lies on the north edge with its
+pins to the south. So band 1 lies between tiers 1 and 2, band 2 between tiers
+3 and 4, and band 3 between tiers 5 and 6.
 
 =============  ======================================================================
 Region         Contents
 =============  ======================================================================
-Band 1, south  Filtered-reference banks 0 to 5 (tier 1, pins north), MBIST and TAP
-Band 2         Lane array, final crossbar stage, sequencer. Faced by the three weight
-               banks and filtered-reference banks 6 to 8 (tiers 2 and 3).
-Band 3, north  Filtered-reference banks 9 to 12, the model bank and the Gram bank
-               (tiers 4 to 6), Gram and solve unit, AXI slave
+Band 1, south  Faced by filtered-reference banks 0 to 5 (tiers 1 and 2). MBIST
+               controller and TAP.
+Band 2         Faced by the three weight banks and filtered-reference banks 6 to 8
+               (tiers 3 and 4). Lane array, final crossbar stage, sequencer.
+Band 3, north  Faced by filtered-reference banks 9 to 12, the model bank and the Gram
+               bank (tiers 5 and 6). Gram and solve unit, AXI slave.
 West strip     Sample input, the reference-history macro turned R90 with its pins to
                the east, clock and reset entry, clock root at the southwest corner
 East strip     Anti-noise output

@@ -1,0 +1,186 @@
+LAPIDARY-FXAP design review
+===========================
+
+The plan was reviewed from the requirements alone by working concrete cases
+through it: cycle counts against the control sample, number ranges, clock
+phases, resets in the middle of transfers, mode changes, and the area, timing
+and power budgets. Every finding below changed the plan. The last column
+names the testbench run, model test or layout run that shows the fault is
+gone. Findings R14 to R17 come from a second reading of the corrected plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A weight update that feeds one filtered sample a cycle into a lane
+       chain reloads ``LANES + 7`` samples for every filter, tap block and
+       microphone but multiplies for only 8 cycles with them. At 16 lanes that
+       is 35,328 cycles, longer than the 32,256-cycle control sample.
+     - high
+     - A shadow window is filled one bank word (4 samples) a cycle during the
+       previous microphone's 8 cycles, so a block of ``LANES`` weights takes
+       65 cycles, 12,480 at 16 lanes.
+     - Testbench workload run: ``update_cycles`` and ``sample_cycles``
+       against the schedule's budgets.
+   * - R2
+     - Running the filtered-x on a shifting chain keeps only one lane busy a
+       cycle (12,288 cycles), and the Gram rows need 768 words through a
+       crossbar of one word a cycle, not 192 cycles.
+     - high
+     - Each lane holds one model coefficient while the six reference samples
+       of that lag are broadcast into six accumulators. The Gram phase is
+       budgeted by words read (5 a stream, 1,000 cycles in all).
+     - Workload run: ``filterx_cycles`` and ``gram_cycles``.
+   * - R3
+     - With 135 slots a stream, ``xf(n)`` overwrites ``xf(n-135)`` before the
+       downdate of lag 7 reads it. The Gram matrix then drifts and becomes
+       indefinite within about a minute of operation.
+     - high
+     - 136 slots a stream (34 words, 6,528 of 6,656).
+     - Model Gram test over 100,000 control samples; every Gram word checked
+       in the workload run.
+   * - R4
+     - The next output was to be accumulated from the new weights, but no
+       reference sample or weight reached the lanes for it and nothing summed
+       across the lanes.
+     - medium
+     - Each lane holds the reference sample of its tap and multiplies it by
+       the upper 24 bits of its new weight. An adder tree sums the lanes into
+       four speaker totals.
+     - Workload run: every anti-noise word and ``antinoise_latency_cycles``.
+   * - R5
+     - 32-bit Gram entries overflow (the diagonal reaches ``2^41.6``), a
+       saturated entry leaves an offset that the recursion never removes, and
+       random memory contents after reset or MBIST do the same. A
+       regularization of 0 gives the reciprocal unit a zero pivot.
+     - high
+     - Row 0 is an exact 48-bit sum that wraps, older rows are rounded
+       copies. All memories are cleared after rst_n and after MBIST. The
+       regularization has a nonzero reset value and a floor of 64, and ``D``
+       is clamped at 1.
+     - Burst case in the workload run (Gram checked every sample), resets run
+       (Gram checked after a reset in mid-traffic), axi run (0 reads back as
+       64).
+   * - R6
+     - The AXI clock's phase was guessed from the release of reset. If the
+       SoC's divider and the block's differ by one clk cycle, AXI inputs keep
+       0.32 ns instead of 8.6 ns, and sign-off cannot see it.
+     - high
+     - New input ``clock_phase`` from the SoC's clock generator enables the
+       axi_clk gate. rst_n no longer stops axi_clk.
+     - Resets run releases rst_n in both phases of ``clock_phase`` with AXI
+       transfers checked.
+   * - R7
+     - MBIST could start during a control sample. A_BIST_EN then rose while
+       the sequencer wrote weights, the march overwrote every memory, and the
+       lanes drove full-scale anti-noise. tap_trst_n in mid-march and rst_n
+       with the start bit set repeat the fault.
+     - high
+     - A start is a request that the sequencer grants between control
+       samples. Macros are parked around every A_BIST_EN change, the output is
+       muted, the memories are cleared on exit and the models are invalid
+       until reloaded.
+     - Mbist run (request in mid-traffic, tap_trst_n mid-march, rst_n with
+       start set) and the wrapper's assertion on every access near an
+       A_BIST_EN change.
+   * - R8
+     - rst_n during a TAP status read clears done and fail on clk while the
+       tck copy of done is still 1, so Capture-DR can read a failed test as
+       passed.
+     - medium
+     - The status is copied into tck registers on the synchronized rise of
+       done and is cleared only by tap_trst_n or a new start.
+     - Resets run asserts rst_n in each tck cycle around Capture-DR of the
+       status read.
+   * - R9
+     - Equal 240 um bands put the lane array at 66% of band 2 before the
+       crossbar, sequencer and macro registers, above 77% in total, while
+       band 1 sits at 11%.
+     - high
+     - Bands are sized from the synthesized unit areas (first estimate 150,
+       330 and 240 um), and the lanes continue into the channels.
+     - Placement run: band densities and global-route overflow in runs/.
+   * - R10
+     - SRAM input hold was budgeted from the control pins (0.38 ns). Data,
+       mask and address pins need 1.05 ns at the slow corner, so about 5,100
+       pins would take a delay cell each, 4.7% of cell area against the 2%
+       limit.
+     - medium
+     - Shared input nets are repaired at their root, or the registers beside
+       each macro launch on the falling edge, chosen from the hold-buffer
+       count at the first clock tree. At most about 1,100 repaired SRAM nets.
+     - Hold-buffer area script at the first clock tree and every later
+       layout.
+   * - R11
+     - Skew counted over clock-gate pins exceeds 0.6 ns by construction,
+       because a gate that feeds more than eight flip-flops needs buffer
+       levels below it.
+     - medium
+     - Skew is measured over flip-flop, latch and macro clock pins. Gates are
+       tree nodes, and the levels under each gate are budgeted.
+     - Insertion and skew script over every mode and corner on the routed,
+       extracted layout.
+   * - R12
+     - The grid could not be drawn: both rails' bars on one layer cross, and
+       the turned reference-history macro's Metal4 supply stripes run parallel
+       to Metal5.
+     - medium
+     - Both bars on TopMetal1 with Metal5 jumpers. The turned macro is fed
+       from TopMetal1 through stacked vias.
+     - Sign-off grid and ir checks on the first routed layout, with six taps
+       per rail as the only sources.
+   * - R13
+     - The SRAM read path keeps about 0.38 ns, not 0.63 ns, for wire and
+       skew at the slow corner.
+     - medium
+     - Budget corrected. The capture register sits beside each macro, and the
+       macro clock may be scheduled up to 0.2 ns early.
+     - Placed timing of every SRAM read path at the slow corner, in runs/.
+   * - R14
+     - The axi_clk gate was enabled from the register of ``clock_phase``
+       itself. That register is high in the cycle after the one in which
+       ``clock_phase`` is high, so axi_clk rose one clk cycle late, in
+       antiphase to the SoC's AXI clock. Inputs launched 6.9 ns after the
+       SoC's edge then had 0.85 ns to the block's edge, and a transfer taken
+       on the wrong edge could be repeated by the SoC. Port delays refer to
+       the internal axi_clk, so sign-off stays clean.
+     - high
+     - The gate is enabled from the inverse of the registered
+       ``clock_phase``.
+     - The testbench makes the SoC's AXI clock itself and checks that every
+       change of an AXI output follows one of its rising edges.
+   * - R15
+     - After rst_n the memory clear left the model bank alone, so random
+       power-up contents acted as secondary-path models once software set the
+       step size, and the weights adapted in wrong directions. An rst_n in
+       mid-MBIST did the same with march data, and the invalid flag stopped
+       nothing.
+     - high
+     - The clear includes the model bank and clears MODELS_VALID. While
+       MODELS_VALID is 0 every weight is written as 0, so the output is
+       silent until software marks the load complete.
+     - Resets run (outputs zero until the models are reloaded), mbist run.
+   * - R16
+     - With fail flags, rst_n could clear done and fail after the tck
+       synchronizer had taken done, so the TAP copied an all-zero status and
+       reported a finished test with no failures.
+     - medium
+     - Per-macro pass flags reset to 0 and are set only when a complete test
+       ends without a mismatch, so a reset during the copy can only read as
+       not passed.
+     - Resets run, rst_n around Capture-DR with FAIL_INJECT set.
+   * - R17
+     - No production test reached the SRAMs' functional input pins. Scan
+       holds A_MEN low and MBIST uses the separate BIST pins, so a stuck hold
+       cell on a functional data pin passed both tests.
+     - medium
+     - After the march, MBIST writes and reads short address, data and mask
+       patterns through every macro's functional port from its normal input
+       registers, checked by the same comparators.
+     - Mbist run (all pass flags set with the functional-port test included).
