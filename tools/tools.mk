@@ -1,0 +1,19 @@
+# Tools of the flow
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_THREADS ?= 6
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Place and route
+PNR := laypnr
+PNR_THREADS ?= 6
+PNR_RUN = $(PNR) -exit
+
+# Pictures
+PICTURE := openroad
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE) -exit -no_init
+
+# Sign-off
+SIGNOFF := signoff
