@@ -9,6 +9,7 @@
     "rtl/mbist_ctrl.sv",
     "rtl/tap_ctrl.sv",
     "rtl/axi_slave.sv",
+    "rtl/control_delay.sv",
     "rtl/lane_multiplier.sv",
     "rtl/lane.sv",
     "rtl/adder_tree.sv",
@@ -17,6 +18,8 @@
     "rtl/sample_input.sv",
     "rtl/antinoise_output.sv",
     "rtl/sequencer.sv",
+    "rtl/solve_multiplier.sv",
+    "rtl/solve_history.sv",
     "rtl/reciprocal.sv",
     "rtl/gram_solve.sv",
     "rtl/fxap_core.sv",
@@ -24,24 +27,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.7505, "target_ns": 7.7505},
-    {"port": "tap_tck", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 7.7505,
+      "target_ns": 7.7505
+    },
+    {
+      "port": "tap_tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "tap_trst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "tap_trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lapidary_fxap_tb",
-    "files": ["tb/lapidary_fxap_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/lapidary_fxap_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=stalls", "+test=axi", "+test=resets +seed=1", "+test=resets +seed=2", "+test=mbist", "+test=tap", "+test=errors"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=axi",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=mbist",
+      "+test=tap",
+      "+test=errors"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/fxap_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

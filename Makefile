@@ -1,0 +1,65 @@
+# LAPIDARY-FXAP build
+
+include tools/tools.mk
+include flow/config.mk
+
+export BUILD ?= build/flow
+export LANES ?= 16
+export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export NETLIST ?= $(BUILD)/synth/lapidary_fxap.v
+export PNR_THREADS
+export SYNTH_THREADS
+
+STAGES := floorplan pdn scan place stitch dplace cts
+db = $(BUILD)/$(1)/lapidary_fxap.odb
+
+.PHONY: synth $(STAGES) early report check clean
+.DELETE_ON_ERROR:
+
+synth: $(NETLIST)
+$(BUILD)/synth/lapidary_fxap.v: $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc constraints/lapidary_fxap.sdc
+	mkdir -p $(BUILD)/synth
+	SYNTH_DIR=$(BUILD)/synth $(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
+	python3 flow/unit_area.py $@ $(CELL_LEF) $(MACRO_LEFS) > $(BUILD)/synth/unit_area.rpt
+
+# Run a layout stage: $(1) stage, $(2) the stage it reads
+define stage
+$(1): $(call db,$(1))
+$(call db,$(1)): flow/$(1).tcl flow/config.mk flow/libraries.tcl $(2)
+	mkdir -p $(BUILD)/$(1)
+	STAGE_DIR=$(BUILD)/$(1) INPUT_DB=$(2) $(PNR_RUN) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 \
+	    || (tail -30 $(BUILD)/$(1)/$(1).log; exit 1)
+	grep -E '^$(1):' $(BUILD)/$(1)/$(1).log || true
+endef
+
+$(eval $(call stage,floorplan,$(NETLIST)))
+$(eval $(call stage,pdn,$(call db,floorplan)))
+$(eval $(call stage,scan,$(call db,pdn)))
+$(eval $(call stage,place,$(call db,scan)))
+$(eval $(call stage,stitch,$(call db,place)))
+$(eval $(call stage,dplace,$(call db,stitch)))
+$(eval $(call stage,cts,$(call db,dplace)))
+
+# Report the placed design: timing by mode, densities, global route and pictures
+report: $(call db,dplace)
+	mkdir -p $(BUILD)/report
+	for mode in func mbist; do \
+	    MODE=$$mode STAGE_DIR=$(BUILD)/report INPUT_DB=$(call db,dplace) $(PNR_RUN) flow/report_timing.tcl \
+	        > $(BUILD)/report/timing_$$mode.log 2>&1 || { tail -30 $(BUILD)/report/timing_$$mode.log; exit 1; }; \
+	    grep -E '^report:' $(BUILD)/report/timing_$$mode.log; \
+	done
+	STAGE_DIR=$(BUILD)/report INPUT_DB=$(call db,dplace) $(PNR_RUN) flow/report_route.tcl > $(BUILD)/report/route.log 2>&1 \
+	    || (tail -30 $(BUILD)/report/route.log; exit 1)
+	grep -E '^report:|overflow' $(BUILD)/report/route.log
+	STAGE_DIR=$(BUILD)/report PICTURE_DEF=$(BUILD)/report/lapidary_fxap.def PICTURE_NAME=placed \
+	    $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/report/picture.log 2>&1 || (tail -20 $(BUILD)/report/picture.log; exit 1)
+
+check: $(call db,dplace)
+	python3 scripts/check_floorplan.py --def $(BUILD)/dplace/lapidary_fxap.def --netlist $(NETLIST) \
+	    --config flow/config.mk --lef $(CELL_LEF) $(MACRO_LEFS)
+
+early: $(call db,dplace)
+	$(SIGNOFF) run signoff/lapidary_fxap.toml --early $(BUILD)/dplace/lapidary_fxap.def --out build/signoff_early
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,4 @@
+# Scan capture mode
+
+set mode capture
+source [file join [file dirname [info script]] lapidary_fxap.sdc]

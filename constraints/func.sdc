@@ -1,0 +1,4 @@
+# Functional mode
+
+set mode func
+source [file join [file dirname [info script]] lapidary_fxap.sdc]

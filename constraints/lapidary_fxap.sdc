@@ -1,0 +1,140 @@
+# LAPIDARY-FXAP constraints, shared by all modes
+
+if {$mode ni {func mbist shift capture}} {
+    error "unknown mode '$mode'"
+}
+set functional [expr {$mode in {func mbist}}]
+
+# Clock clk
+if {$functional} {
+    set clk_period 7.7505
+} else {
+    set clk_period 40.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# Clock axi_clk
+# The gate in clock_reset passes every second clk pulse, so axi_clk is clk divided by two with the
+# same rising edge. Only the functional modes define it; in shift and capture clk itself reaches the
+# AXI registers through the gate.
+if {$functional} {
+    set axi_gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *u_axi_gate*]
+    if {[llength $axi_gate] != 1} {
+        error "expected one axi_clk gate in clock_reset, found [llength $axi_gate]"
+    }
+    # The source is the gate's own clock pin, so the divider's latency follows the clk tree into the
+    # gate and never the enable register behind GATE.
+    create_generated_clock -name axi_clk -source [get_pins -of_objects $axi_gate -filter "direction == input && name == CLK"] \
+        -edges {1 2 5} [get_pins -of_objects $axi_gate -filter "direction == output"]
+}
+
+# Clock tck
+create_clock -name tck -period 50.0 [get_ports tap_tck]
+
+# Clock margins
+set_clock_uncertainty -setup 0.23 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Mode settings
+# scan_mode is static: low in the functional modes, high in shift and capture.
+if {$functional} {
+    set_case_analysis 0 [get_ports scan_mode]
+} else {
+    set_case_analysis 1 [get_ports scan_mode]
+}
+# scan_enable opens every clock gate and selects the scan inputs while shifting.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_enable]
+} elseif {$mode eq "capture"} {
+    set_case_analysis 0 [get_ports scan_enable]
+}
+# The TAP's MBIST START register is held low in func and high in mbist.
+if {$functional} {
+    set mbist_start [get_pins -of_objects [get_cells -hierarchical *tap*mbist_start*] -filter "direction == output && name =~ Q"]
+    if {[llength $mbist_start] != 1} {
+        error "expected one MBIST START register output in the TAP, found [llength $mbist_start]"
+    }
+    set_case_analysis [expr {$mode eq "mbist"}] $mbist_start
+}
+
+# Port drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set tap_inputs [get_ports {tap_tms tap_tdi tap_trst_n}]
+set tap_outputs [get_ports tap_tdo]
+set outside [at_mean_arrival tck]
+set_input_delay {*}$outside -max 20.0 $tap_inputs
+set_input_delay {*}$outside -min 0.0 $tap_inputs
+set_output_delay {*}$outside -max 20.0 $tap_outputs
+set_output_delay {*}$outside -min 0.0 $tap_outputs
+
+if {$functional} {
+    # Streams and clock phase
+    set stream_inputs [get_ports {sample_data* sample_valid antinoise_ready clock_phase}]
+    set stream_outputs [get_ports {sample_ready antinoise_data* antinoise_valid}]
+    # The scan ports are idle here; they keep the stream budget so that every port is constrained.
+    set test_inputs [get_ports {scan_mode scan_enable scan_in*}]
+    set test_outputs [get_ports scan_out*]
+    set outside [at_mean_arrival clk]
+    set_input_delay {*}$outside -max 3.1 [concat $stream_inputs $test_inputs]
+    set_input_delay {*}$outside -min 0.0 [concat $stream_inputs $test_inputs]
+    set_output_delay {*}$outside -max 3.5 [concat $stream_outputs $test_outputs]
+    set_output_delay {*}$outside -min 0.0 [concat $stream_outputs $test_outputs]
+
+    # AXI
+    set axi_inputs [get_ports axi_* -filter "direction == input"]
+    set axi_outputs [get_ports axi_* -filter "direction == output"]
+    set outside [at_mean_arrival axi_clk]
+    set_input_delay {*}$outside -max 6.9 $axi_inputs
+    set_input_delay {*}$outside -min 0.0 $axi_inputs
+    set_output_delay {*}$outside -max 6.2 $axi_outputs
+    set_output_delay {*}$outside -min 0.0 $axi_outputs
+} else {
+    # Every port but the TAP's and the resets on the test clock
+    set test_inputs [get_ports {sample_* antinoise_* axi_* clock_phase scan_*} -filter "direction == input"]
+    set test_outputs [get_ports {sample_* antinoise_* axi_* scan_*} -filter "direction == output"]
+    set outside [at_mean_arrival clk]
+    set_input_delay {*}$outside -max 16.0 $test_inputs
+    set_input_delay {*}$outside -min 0.0 $test_inputs
+    set_output_delay {*}$outside -max 16.0 $test_outputs
+    set_output_delay {*}$outside -min 0.0 $test_outputs
+}
+
+# Asynchronous reset rst_n
+# rst_n is asserted at any time and released through the synchronizer in clock_reset (in scan modes
+# the tester holds it still around the capture edge). Bound its wires to one clk period and drop the
+# removal check, which has no clock to count from.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# Crossings between tck and clk
+set clk_domain [get_clocks clk]
+if {$functional} {
+    set clk_domain [get_clocks {clk axi_clk}]
+}
+set tap_registers [all_registers -clock tck]
+# START crosses in a two-flop synchronizer and FAIL_INJECT is static while a test runs. Bound both to
+# one clk period so that the level settles before the first stage samples it; hold has no meaning
+# between the unrelated clocks.
+set_max_delay 7.7505 -ignore_clock_latency -from $tap_registers -to $clk_domain
+set_false_path -hold -from $tap_registers -to $clk_domain
+# tap_trst_n clears START asynchronously, so it reaches the synchronizer through the register's
+# reset arc. Bound it to its own input budget plus one clk period.
+set_max_delay 27.7505 -ignore_clock_latency -from [get_ports tap_trst_n] -to $clk_domain
+set_false_path -hold -from [get_ports tap_trst_n] -to $clk_domain
+# DONE and RUNNING cross in two-flop synchronizers, and the pass flags are static before DONE rises.
+# Bound them to one clk period so that the TAP copies settled values.
+set_max_delay 7.7505 -ignore_clock_latency -from $clk_domain -to [get_clocks tck]
+set_false_path -hold -from $clk_domain -to [get_clocks tck]

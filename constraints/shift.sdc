@@ -1,0 +1,4 @@
+# Scan shift mode
+
+set mode shift
+source [file join [file dirname [info script]] lapidary_fxap.sdc]

@@ -1,0 +1,255 @@
+# Floorplan
+
+source flow/libraries.tcl
+foreach lef [list $::env(TECH_LEF) $::env(CELL_LEF) {*}$::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_verilog $::env(NETLIST)
+link_design lapidary_fxap
+read_sdc constraints/func.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.48
+set row_height 3.78
+
+# Measure the netlist
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+puts [format "floorplan: %d macros of %.0f um2, cells of %.0f um2" [llength $macros] $macro_area $cell_area]
+
+# Drop the synthesis buffers
+# They were sized without a placement; the repair after stitching buffers the nets again.
+remove_buffers
+
+# Size the core
+set util $::env(CORE_UTILIZATION)
+set aspect $::env(CORE_ASPECT)
+set core_area [expr {$macro_area + $cell_area / $util}]
+set core_width [expr {round(sqrt($aspect * $core_area) / $site_width) * $site_width}]
+set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
+
+set wide_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
+set macro_width [expr {double([$wide_master getWidth]) / $dbu}]
+set macro_height [expr {double([$wide_master getHeight]) / $dbu}]
+set west $::env(WEST_STRIP)
+set east $::env(EAST_STRIP)
+set channel $::env(COLUMN_CHANNEL)
+set least_width [expr {$west + 3 * $macro_width + 2 * $channel + $east}]
+if {$core_width < $least_width} {
+    puts [format "floorplan: WARNING the columns need %.2f um, more than the %.2f um that the area gives" $least_width $core_width]
+    set core_width [expr {ceil($least_width / $site_width) * $site_width}]
+    set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
+}
+
+# Spread spare width over the strips and channels
+set spare [expr {($core_width - $least_width) / 4.0}]
+set west [expr {$west + $spare}]
+set channel [expr {$channel + $spare}]
+set east [expr {$east + $spare}]
+
+set margin_x $::env(DIE_MARGIN_X)
+set margin_y $::env(DIE_MARGIN_Y)
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um (%.4f mm2), aspect %.4f" \
+    $die_width $die_height $core_width $core_height [expr {$core_width * $core_height / 1e6}] \
+    [expr {$core_width / $core_height}]]
+puts [format "floorplan: west strip %.2f um, channels %.2f um, east strip %.2f um" $west $channel $east]
+
+# Make tracks
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Find the banks
+# Each macro's bank index is the first number in its instance name, and the instance path up to that
+# number holds the bank's wrapper.
+set bank_inst [dict create]
+set bank_prefix [dict create]
+foreach inst $macros {
+    set name [string map {\\ ""} [$inst getName]]
+    if {![regexp {^(.*?[^0-9x])([0-9]+)([^0-9x]|$)} $name -> head index tail]} {
+        error "no bank index in macro instance $name"
+    }
+    set index [scan $index %d]
+    if {[dict exists $bank_inst $index]} {
+        error "bank $index appears twice: [[dict get $bank_inst $index] getName] and $name"
+    }
+    dict set bank_inst $index $inst
+    dict set bank_prefix $index "$head$index$tail"
+}
+set history $::env(HISTORY_BANK)
+foreach {index master} [list $history RM_IHPSG13_1P_256x48_c2_bm_bist 18 RM_IHPSG13_1P_256x64_c2_bm_bist] {
+    if {![dict exists $bank_inst $index] || [[[dict get $bank_inst $index] getMaster] getName] ne $master} {
+        error "bank $index is not an instance of $master"
+    }
+}
+
+# Sum the area of each region
+proc region_of {name} {
+    foreach region {BAND1 BAND2 BAND3 WEST EAST} {
+        foreach pattern $::env(${region}_UNITS) {
+            if {[string match $pattern $name]} {
+                return $region
+            }
+        }
+    }
+    return ""
+}
+set slot_of [dict create]
+foreach slot $::env(MACRO_SLOTS) {
+    lassign [split $slot :] index place
+    dict set slot_of $index $place
+}
+set region_area [dict create BAND1 0.0 BAND2 0.0 BAND3 0.0 WEST 0.0 EAST 0.0 OTHER 0.0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set name [string map {\\ ""} [$inst getName]]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set region [region_of $name]
+    if {$region eq ""} {
+        dict for {index prefix} $bank_prefix {
+            if {[string first $prefix $name] == 0} {
+                if {$index == $history} {
+                    set region WEST
+                } else {
+                    set tier [string index [dict get $slot_of $index] 1]
+                    set region BAND[expr {($tier + 1) / 2}]
+                }
+                break
+            }
+        }
+    }
+    if {$region eq ""} {
+        set region OTHER
+    }
+    dict set region_area $region [expr {[dict get $region_area $region] + $area}]
+}
+dict for {region area} $region_area {
+    puts [format "floorplan: %-5s units %10.0f um2" $region $area]
+}
+
+# Size the bands
+set gap $::env(TIER_GAP)
+set halo $::env(MACRO_HALO)
+set free_height [expr {$core_height - 6 * $macro_height - 2 * $gap}]
+set band_total [expr {[dict get $region_area BAND1] + [dict get $region_area BAND2] + [dict get $region_area BAND3]}]
+set least_band [expr {2 * $halo + 20 * $row_height}]
+foreach band {1 2 3} estimate $::env(BAND_ESTIMATES) {
+    if {$band_total > 0} {
+        set height [expr {$free_height * [dict get $region_area BAND$band] / $band_total}]
+    } else {
+        set height $estimate
+    }
+    set band_height($band) [expr {max($least_band, $height)}]
+}
+set scale [expr {$free_height / ($band_height(1) + $band_height(2) + $band_height(3))}]
+foreach band {1 2 3} {
+    set band_height($band) [expr {$band_height($band) * $scale}]
+    puts [format "floorplan: band %d is %.2f um high (plan's first estimate %s um)" $band $band_height($band) \
+        [lindex $::env(BAND_ESTIMATES) [expr {$band - 1}]]]
+}
+
+# Place the tiers
+set core_x $margin_x
+set core_y $margin_y
+proc snap {value origin step} {
+    expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
+}
+set column_x(A) [snap [expr {$core_x + $west}] 0 $site_width]
+set column_x(B) [snap [expr {$core_x + $west + $macro_width + $channel}] 0 $site_width]
+set column_x(C) [snap [expr {$core_x + $west + 2 * ($macro_width + $channel)}] 0 $site_width]
+set top [expr {$core_y + $core_height}]
+set tier_y(1) $core_y
+set tier_y(2) [expr {$tier_y(1) + $macro_height + $band_height(1)}]
+set tier_y(3) [expr {$tier_y(2) + $macro_height + $gap}]
+set tier_y(4) [expr {$tier_y(3) + $macro_height + $band_height(2)}]
+set tier_y(5) [expr {$tier_y(4) + $macro_height + $gap}]
+foreach tier {2 3 4 5} {
+    set tier_y($tier) [snap $tier_y($tier) $core_y $row_height]
+}
+foreach slot $::env(MACRO_SLOTS) {
+    lassign [split $slot :] index place
+    set column [string index $place 0]
+    set tier [string index $place 1]
+    set inst [dict get $bank_inst $index]
+    set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+    if {$tier == 6} {
+        set y [snap [expr {$top - $height}] $core_y $row_height]
+    } else {
+        set y $tier_y($tier)
+    }
+    # Turn odd tiers over so that their pins, on the macro's south edge, face north.
+    set orient [expr {$tier % 2 ? "MX" : "R0"}]
+    place_macro -macro_name [$inst getName] -location [list $column_x($column) $y] -orientation $orient -exact
+    puts [format "floorplan: bank %2d at %s, (%.2f, %.2f) %s" $index $place $column_x($column) $y $orient]
+}
+
+# Place the reference history
+# R90 puts the macro's pin edge on the east, facing the west strip's logic.
+set band2_low [expr {$tier_y(3) + $macro_height}]
+set band2_high $tier_y(4)
+set inst [dict get $bank_inst $history]
+set history_height [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+set y [snap [expr {($band2_low + $band2_high - $history_height) / 2}] $core_y $row_height]
+place_macro -macro_name [$inst getName] -location [list $core_x $y] -orientation R90 -exact
+puts [format "floorplan: bank %2d in the west strip, (%.2f, %.2f) R90" $history $core_x $y]
+
+# Keep cells off the macros
+foreach inst $macros {
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    set pad [expr {round($halo * $dbu)}]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $pad}] [expr {[$box yMin] - $pad}] \
+        [expr {[$box xMax] + $pad}] [expr {[$box yMax] + $pad}]
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Report the bands
+set band_low(1) [expr {$tier_y(1) + $macro_height}]
+set band_high(1) $tier_y(2)
+set band_low(2) $band2_low
+set band_high(2) $band2_high
+set band_low(3) [expr {$tier_y(5) + $macro_height}]
+set band_high(3) [snap [expr {$top - $macro_height}] $core_y $row_height]
+foreach band {1 2 3} {
+    set free [expr {$core_width * ($band_high($band) - $band_low($band) - 2 * $halo)}]
+    puts [format "floorplan: band %d from y %.2f to %.2f, units at %.1f%% of its rows" $band \
+        $band_low($band) $band_high($band) [expr {100 * [dict get $region_area BAND$band] / $free}]]
+}
+
+# Place pins
+set layer_h $::env(PIN_LAYER_H)
+set layer_v $::env(PIN_LAYER_V)
+set corner [expr {$margin_y + 60}]
+set_io_pin_constraint -pin_names {clk rst_n clock_phase} -region left:$margin_y-$corner
+set_io_pin_constraint -pin_names [get_ports sample_*] -region left:[expr {$corner + 20}]-[expr {$die_height - $margin_y}]
+set_io_pin_constraint -pin_names [get_ports antinoise_*] -region right:*
+set_io_pin_constraint -pin_names [get_ports axi_*] -region top:*
+set_io_pin_constraint -pin_names [concat [get_ports tap_*] [get_ports scan_*]] -region bottom:*
+place_pins -hor_layers $layer_h -ver_layers $layer_v -corner_avoidance 20
+
+# Save
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+file mkdir $::env(STAGE_DIR)
+write_db $::env(STAGE_DIR)/lapidary_fxap.odb
+write_def $::env(STAGE_DIR)/lapidary_fxap.def
+puts "floorplan: written to $::env(STAGE_DIR)"
