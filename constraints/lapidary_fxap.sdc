@@ -45,25 +45,44 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Mode settings
-# scan_mode is static: low in the functional modes, high in shift and capture.
 if {$functional} {
+    # Hold scan_mode low; it is static outside test.
     set_case_analysis 0 [get_ports scan_mode]
 } else {
+    # Hold scan_mode high; it is static in shift and capture.
     set_case_analysis 1 [get_ports scan_mode]
 }
-# scan_enable opens every clock gate and selects the scan inputs while shifting.
 if {$mode eq "shift"} {
+    # Hold scan_enable high, which opens every clock gate and selects the scan inputs.
     set_case_analysis 1 [get_ports scan_enable]
 } elseif {$mode eq "capture"} {
+    # Hold scan_enable low so that the flops capture their functional inputs.
     set_case_analysis 0 [get_ports scan_enable]
 }
-# The TAP's MBIST START register is held low in func and high in mbist.
-if {$functional} {
-    set mbist_start [get_pins -of_objects [get_cells -hierarchical *tap*mbist_start*] -filter "direction == output && name =~ Q"]
-    if {[llength $mbist_start] != 1} {
-        error "expected one MBIST START register output in the TAP, found [llength $mbist_start]"
+
+# MBIST selects
+# In func the TAP's MBIST START register is held low. The case stops at the start synchronizer, so
+# it is carried past it onto the registers that steer the macros: without START the MBIST
+# controller stays in IDLE, bist_en and bist_func_sel keep their reset value 0, and each bank's
+# func_select copy of bist_func_sel stays 0 too. func then times the functional ports of the
+# macros alone. mbist sets none of these, so it times the BIST, port-test and functional paths.
+if {$mode eq "func"} {
+    set mbist_start [get_pins -of_objects [get_cells -hierarchical *u_tap_ctrl*mbist_start*] \
+        -filter "direction == output && name =~ Q"]
+    set bist_selects [get_pins -of_objects [get_cells -hierarchical {*u_mbist_ctrl*bist_en$* *u_mbist_ctrl*bist_func_sel$*}] \
+        -filter "direction == output && name =~ Q"]
+    set bank_selects [get_pins -of_objects [get_cells -hierarchical *u_bank*func_select$*] \
+        -filter "direction == output && name =~ Q"]
+    if {[llength $mbist_start] != 1 || [llength $bist_selects] != 2 || [llength $bank_selects] != 19} {
+        error "expected 1 START, 2 MBIST select and 19 bank select registers, found\
+            [llength $mbist_start], [llength $bist_selects] and [llength $bank_selects]"
     }
-    set_case_analysis [expr {$mode eq "mbist"}] $mbist_start
+    # Hold START low: no memory test runs in func.
+    set_case_analysis 0 $mbist_start
+    # Hold bist_en and bist_func_sel at their reset value 0, which they keep while START is low.
+    set_case_analysis 0 $bist_selects
+    # Hold the banks' copies of bist_func_sel at 0 as well.
+    set_case_analysis 0 $bank_selects
 }
 
 # Port drive and load

@@ -387,12 +387,16 @@ tap_trst_n     The TAP: IR to IDCODE, the    1 tck cycle   The MBIST start bit f
 =============  ============================  ============  ====================================================
 
 rst_n is asserted asynchronously and released through a two-stage
-synchronizer on clk. Four clk cycles cover the synchronizer, two axi_clk
-edges for the AXI master's handshake, and the clock_phase register. While
-the synchronized reset is active, sample_ready, antinoise_valid,
-axi_awready, axi_wready, axi_arready, axi_bvalid and axi_rvalid are low. The
-first AXI transfer can be accepted on the first axi_clk edge after the
-release, and the first stream word once the memory clear has ended.
+synchronizer whose first stage runs on clk and whose second stage runs on
+axi_clk, so the internal release always falls on an axi_clk edge and the AXI
+ready outputs are launched by axi_clk alone. Four clk cycles cover the
+synchronizer, two axi_clk edges for the AXI master's handshake, and the
+clock_phase register. While the synchronized reset is active, sample_ready,
+antinoise_valid, axi_awready, axi_wready, axi_arready, axi_bvalid and
+axi_rvalid are low. The first AXI transfer is accepted on the axi_clk edge
+after the synchronized release: the second axi_clk edge after rst_n rises,
+or the third when rst_n rises in the clk cycle in which ``clock_phase`` is
+high. The first stream word is accepted once the memory clear has ended.
 
 tap_trst_n clears the TAP asynchronously. One tck cycle is longer than the
 three clk cycles that the start synchronizer needs to see the start level
@@ -452,20 +456,29 @@ at once:
    then the checkerboard (``0x5555...`` on even words, ``0xAAAA...`` on odd
    words), 10,240 cycles on the 512-word macros.
 3. Park again, and A_BIST_EN falls.
-4. Functional-port test through the wrappers' own input registers: walking
-   ones and zeros on the address (18 addresses written with distinct data and
-   read back), all-ones and all-zeros data on word 0, and a write under the
-   mask ``0x5555...`` over all-ones data. This covers the functional address,
-   data, mask and enable pins and the nets and hold cells before them, which
-   scan cannot observe because scan_mode holds A_MEN low.
+4. Functional-port test through the wrappers' own input registers, 49
+   steps. With ``D(a) = {4{a[7:0], ~a[7:0]}}``, word 0x100 and word 0x0FF are
+   written with ``D``, word 0 is written and read with all ones and all
+   zeros, the walking ones 0x001 to 0x080 and the walking zeros 0x0FE to
+   0x07F are written with ``D``, and then the 16 walking addresses, 0x0FF,
+   word 0 (zero) and 0x100 are read back. A stuck or bridged address bit
+   makes a walking write land on one of the words read last. Word 0 then
+   takes three masked writes, each read back: ones under the field mask
+   0101, ones under 1010, and zeros under 0101. The 256-word banks skip the
+   accesses to 0x100. This covers the functional address, data, mask and
+   enable pins and the nets and hold cells before them, which scan cannot
+   observe because scan_mode holds A_MEN low.
 5. Done: each macro's pass flag is set if its comparator saw no mismatch,
    then the memory clear runs and the models are marked invalid.
 
 A comparator at each read-data register compares the read word with the
 expected one. The MBIST control register has a fail-inject bit that inverts
 the expected data of every comparator, so that you can see every pass flag
-stay 0. The whole test, with the TAP accesses, takes about 11,000 clk cycles,
-within the 50,000 that the requirements allow.
+stay 0. From grant to release the test takes 10,303 clk cycles (4 park
+cycles, 10,240 march cycles, 3 park cycles, 49 port-test steps and 7 cycles
+to flush and finish), followed by the 512-cycle clear. With the TAP accesses
+the whole run is about 10,400 clk cycles, within the 50,000 that the
+requirements allow.
 
 The macros' datasheet forbids any access in the cycle before and after a
 change of A_BIST_EN. The wrapper contains an assertion that fails on such an

@@ -19,7 +19,13 @@ export SYNTH_KEEP_MODULES = fxap_core sample_input sequencer crossbar lane_array
                             clock_reset memory_banks sram_bank
 
 # Floorplan
+# CORE_UTILIZATION is the placed standard-cell area over the core area beside the macros. The
+# floorplan sizes the core from the synthesized area times PLACED_GROWTH, measured on the LANES=16
+# run: 2,167,421 um2 synthesized became 2,760,793 um2 placed after dplace, 1.274 times as much.
+# The scan flops add 424,860 um2 (21,328 swaps), the reset and scan_enable trees and repair add
+# 164,751 um2 net of the synthesis buffers that the floorplan drops, ties and lockups 4,000.
 export CORE_UTILIZATION = 0.62
+export PLACED_GROWTH = 1.274
 export CORE_ASPECT = 1.6
 # die margin on the row and track grids, 1.6 times wider on the sides so that the die keeps the core's aspect
 export DIE_MARGIN_Y = 37.8

@@ -33,10 +33,13 @@ puts [format "floorplan: %d macros of %.0f um2, cells of %.0f um2" [llength $mac
 # They were sized without a placement; the repair after stitching buffers the nets again.
 remove_buffers
 
-# Size the core
+# Size the core for the placed cells
 set util $::env(CORE_UTILIZATION)
+set growth $::env(PLACED_GROWTH)
 set aspect $::env(CORE_ASPECT)
-set core_area [expr {$macro_area + $cell_area / $util}]
+set core_area [expr {$macro_area + $cell_area * $growth / $util}]
+puts [format "floorplan: %.0f um2 of cells expected after scan and repair, at %.0f%% of the area beside the macros" \
+    [expr {$cell_area * $growth}] [expr {100 * $util}]]
 set core_width [expr {round(sqrt($aspect * $core_area) / $site_width) * $site_width}]
 set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
 

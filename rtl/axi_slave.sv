@@ -126,10 +126,11 @@ module axi_slave #(
     write_state_t write_state;
     read_state_t  read_state;
 
-    logic        aw_full;
+    logic        write_ready;
+    logic        write_full;
     logic [15:0] aw_addr;
-    logic        w_full;
     logic [31:0] w_data;
+    logic        write_offered;
     logic        ar_full;
     logic [15:0] ar_addr;
 
@@ -151,45 +152,46 @@ module axi_slave #(
     assign write_word = {aw_addr[15:2], 2'b00};
     assign read_word  = {ar_addr[15:2], 2'b00};
 
-    // Accept address and data only outside reset
-    // The synchronized reset releases on an axi_clk edge, so the readies are
-    // high before the first edge after the release.
-    assign axi_awready = rst_n && !aw_full && !axi_bvalid;
-    assign axi_wready  = rst_n && !w_full && !axi_bvalid;
-    assign axi_arready = rst_n && !ar_full;
+    // Take write address and data together on one edge
+    // The ready is a register, raised for one cycle once both valids are
+    // seen, so no AXI output follows an input within the cycle.
+    assign write_offered = axi_awvalid && axi_wvalid;
+    assign axi_awready   = write_ready;
+    assign axi_wready    = write_ready;
 
-    // Hold the write address and data until the write is done
     always_ff @(posedge axi_clk or negedge rst_n) begin
         if (!rst_n) begin
-            aw_full <= 1'b0;
-            aw_addr <= '0;
-            w_full  <= 1'b0;
-            w_data  <= '0;
+            write_ready <= 1'b0;
+            write_full  <= 1'b0;
+            aw_addr     <= '0;
+            w_data      <= '0;
         end else begin
-            if (axi_awvalid && axi_awready) begin
-                aw_full <= 1'b1;
-                aw_addr <= axi_awaddr;
+            write_ready <= !write_ready && write_offered && !write_full && !axi_bvalid &&
+                           write_state == WRITE_IDLE;
+            if (write_ready && write_offered) begin
+                write_full <= 1'b1;
+                aw_addr    <= axi_awaddr;
+                w_data     <= axi_wdata;
             end else if (write_start && write_word != ADDR_MODEL_DATA_HI) begin
-                aw_full <= 1'b0;
+                write_full <= 1'b0;
             end else if (write_state == WRITE_MODEL && model_write_ack) begin
-                aw_full <= 1'b0;
-            end
-            if (axi_wvalid && axi_wready) begin
-                w_full <= 1'b1;
-                w_data <= axi_wdata;
-            end else if (write_start && write_word != ADDR_MODEL_DATA_HI) begin
-                w_full <= 1'b0;
-            end else if (write_state == WRITE_MODEL && model_write_ack) begin
-                w_full <= 1'b0;
+                write_full <= 1'b0;
             end
         end
     end
 
+    // Accept a read address outside reset
+    // The synchronized reset rises on an axi_clk edge, so arready is high
+    // before the first edge after the release.
+    assign axi_arready = rst_n && !ar_full;
+
     // Start a write once address and data are both held
-    assign write_start = aw_full && w_full && !axi_bvalid && write_state == WRITE_IDLE &&
+    assign write_start = write_full && !axi_bvalid && write_state == WRITE_IDLE &&
                          !(write_word == ADDR_MODEL_DATA_HI && model_write_ack);
 
-    assign write_busy = (aw_full && w_full && !axi_bvalid) || write_state != WRITE_IDLE;
+    // Count an offered write as busy, so a read met in the same cycle waits for it
+    assign write_busy = write_ready || write_full || write_state != WRITE_IDLE ||
+                        (write_offered && !axi_bvalid);
 
     // Write the registers
     always_ff @(posedge axi_clk or negedge rst_n) begin
@@ -302,7 +304,7 @@ module axi_slave #(
         end
     end
 
-    // Start a read once no write is waiting, so a write met in the same cycle goes first
+    // Start a read once no write is waiting
     assign read_start = ar_full && !axi_rvalid && read_state == READ_IDLE && !write_busy &&
                         !(read_word == ADDR_MEM_DATA_LO && mem_read_ack);
 

@@ -11,6 +11,7 @@ module clock_reset (
 );
 
     logic phase_q;
+    logic release_first;
     logic release_n;
 
     // Register the phase, with no reset so that axi_clk runs through rst_n
@@ -26,16 +27,25 @@ module clock_reset (
         .gated_clk   (axi_clk)
     );
 
-    // Release the reset on an axi_clk edge
-    // The release flops run on axi_clk so that the AXI ready outputs, which
-    // include the reset, are launched by axi_clk edges only and the first
-    // transfer can be taken on the first axi_clk edge after the release.
-    sync_2ff u_reset_sync (
-        .clk   (axi_clk),
-        .rst_n (rst_n),
-        .d     (1'b1),
-        .q     (release_n)
-    );
+    // Take the release on clk and pass it on at the next axi_clk edge
+    // The second stage runs on axi_clk so that the synchronized reset rises
+    // on an axi_clk edge: the AXI ready outputs include it and stay launched
+    // by axi_clk, and the first transfer is taken on the next axi_clk edge.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            release_first <= 1'b0;
+        end else begin
+            release_first <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge axi_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            release_n <= 1'b0;
+        end else begin
+            release_n <= release_first;
+        end
+    end
 
     // Bypass the synchronizer in scan
     assign rst_sync_n = scan_mode ? rst_n : release_n;

@@ -120,6 +120,8 @@ module lane_array #(
     end
 
     // Transfer the shadow, or shift the window by one lane
+    // At the end of a microphone both fall on one edge, and the transfer must win
+    // because the shifted window is no longer used.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             window <= '0;
@@ -153,7 +155,7 @@ module lane_array #(
         end
     end
 
-    // Lanes
+    // Connect the lanes
     for (genvar l = 0; l < LANES; l++) begin : g_lane
         logic        low_hit;
         logic        high_hit;

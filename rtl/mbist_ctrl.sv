@@ -360,10 +360,7 @@ module mbist_ctrl (
                 end
 
                 MARCH: begin
-                    if (abort_now) begin
-                        state      <= PARK_OUT;
-                        park_count <= 2'd0;
-                    end else if (march_final) begin
+                    if (abort_now || march_final) begin
                         state      <= PARK_OUT;
                         park_count <= 2'd0;
                     end else if (!march_last_op) begin

@@ -122,7 +122,7 @@ module sample_input (
         end
     end
 
-    // Error counters
+    // Count dropped words and waiting samples
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             err_channel_count <= '0;

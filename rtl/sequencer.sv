@@ -330,11 +330,13 @@ module sequencer #(
         return 5'(LANES - 1);
     endfunction
 
-    // Derived counter values
+    // Derive pass sizes and the Gram item length
     assign filterx_first_word = filterx_first_model[4:2];
     assign filterx_last_model = (filterx_first_model + 6'(LANES - 1) > 6'd31) ? 6'd31 : filterx_first_model + 6'(LANES - 1);
     assign filterx_words      = 3'(filterx_last_model[4:2] - filterx_first_word + 3'd1);
     assign gram_length   = gram_trailing ? 3'd4 : ((gram_slot[1:0] == 2'd3) ? 3'd4 : 3'd5);
+
+    // Hold the item that captures a microphone's deltas until the last ones are taken
     assign gram_stall    = (gram_word == 3'd0) && gram_has_prev && (gram_prev_filter == 5'd23) && delta_valid;
 
     // Window load target of the update: next microphone or next block
@@ -611,7 +613,7 @@ module sequencer #(
         endcase
     end
 
-    // Phase state machine
+    // Step through the phases
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase               <= PHASE_RESET_WAIT;
@@ -1074,7 +1076,7 @@ module sequencer #(
     assign issue_store_bank   = store_location[7:4];
     assign issue_store_addr   = stream_word(store_location[3:0], slot136[7:2]);
 
-    // Issue register
+    // Register the issue word
     logic        issue_operand_read;
     logic        issue_pair_select;
     logic [5:0]  issue_pair_offset;
