@@ -4,16 +4,18 @@ include tools/tools.mk
 include flow/config.mk
 
 export BUILD ?= build/flow
-export LANES ?= 16
+# 8 lanes give the cell count nearest the planned 100,000 (runs/first_synthesis.rst)
+export LANES ?= 8
 export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export NETLIST ?= $(BUILD)/synth/lapidary_fxap.v
 export PNR_THREADS
 export SYNTH_THREADS
 
+comma := ,
 STAGES := floorplan pdn scan place stitch dplace cts
 db = $(BUILD)/$(1)/lapidary_fxap.odb
 
-.PHONY: synth $(STAGES) early report check clean
+.PHONY: synth $(STAGES) early report check ci clean
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -59,7 +61,22 @@ check: $(call db,dplace)
 	    --config flow/config.mk --lef $(CELL_LEF) $(MACRO_LEFS)
 
 early: $(call db,dplace)
-	$(SIGNOFF) run signoff/lapidary_fxap.toml --early $(BUILD)/dplace/lapidary_fxap.def --out build/signoff_early
+	$(SIGNOFF) run signoff/lapidary_fxap.toml --early $(BUILD)/dplace/lapidary_fxap.def --out $(BUILD)/signoff_early
+
+# Continuous integration
+# Each step is timed, and make stops at the first that fails. Threads are pinned so that the layout
+# repeats from run to run.
+CI_THREADS := 6
+ci_step = @echo "ci: $(1)"; start=$$(date +%s); $(1) || exit 1; echo "ci: $(1) took $$(( $$(date +%s) - start )) s"
+
+ci:
+	$(call ci_step,python3 model/test_model.py)
+	$(call ci_step,python3 model/test_gram.py)
+	$(call ci_step,$(SIGNOFF) run signoff/lapidary_fxap.toml --only lock$(comma)design$(comma)bench --out build/ci_function)
+	$(call ci_step,$(MAKE) synth SYNTH_THREADS=$(CI_THREADS))
+	$(call ci_step,$(MAKE) dplace PNR_THREADS=$(CI_THREADS))
+	$(call ci_step,$(MAKE) check PNR_THREADS=$(CI_THREADS))
+	$(call ci_step,$(MAKE) early PNR_THREADS=$(CI_THREADS))
 
 clean:
 	rm -rf $(BUILD)

@@ -67,11 +67,11 @@ if {$mode eq "shift"} {
 # func_select copy of bist_func_sel stays 0 too. func then times the functional ports of the
 # macros alone. mbist sets none of these, so it times the BIST, port-test and functional paths.
 if {$mode eq "func"} {
-    set mbist_start [get_pins -of_objects [get_cells -hierarchical *u_tap_ctrl*mbist_start*] \
+    set mbist_start [get_pins -of_objects [get_cells -hierarchical *tap_mbist_start*] \
         -filter "direction == output && name =~ Q"]
-    set bist_selects [get_pins -of_objects [get_cells -hierarchical {*u_mbist_ctrl*bist_en$* *u_mbist_ctrl*bist_func_sel$*}] \
+    set bist_selects [get_pins -of_objects [get_cells -hierarchical {*bist_en$* *bist_func_sel$*}] \
         -filter "direction == output && name =~ Q"]
-    set bank_selects [get_pins -of_objects [get_cells -hierarchical *u_bank*func_select$*] \
+    set bank_selects [get_pins -of_objects [get_cells -hierarchical {*func_select$*}] \
         -filter "direction == output && name =~ Q"]
     if {[llength $mbist_start] != 1 || [llength $bist_selects] != 2 || [llength $bank_selects] != 19} {
         error "expected 1 START, 2 MBIST select and 19 bank select registers, found\

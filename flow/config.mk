@@ -40,6 +40,7 @@ export MACRO_SLOTS = 0:A1 1:B1 2:C1 3:A2 4:B2 5:C2 13:A3 14:B3 15:C3 6:A4 7:B4 8
                      9:A5 10:B5 11:C5 12:A6 16:B6 18:C6
 export HISTORY_BANK = 17
 export BAND_ESTIMATES = 150 330 240
+export BAND1_LEAST = 150
 # units of each region, as patterns on instance names
 export BAND1_UNITS = *u_mbist* *u_tap*
 export BAND2_UNITS = *u_lane* *u_crossbar* *u_sequencer* *u_adder_tree*

@@ -164,9 +164,14 @@ foreach band {1 2 3} estimate $::env(BAND_ESTIMATES) {
     }
     set band_height($band) [expr {max($least_band, $height)}]
 }
-set scale [expr {$free_height / ($band_height(1) + $band_height(2) + $band_height(3))}]
+# Band 1 carries the buses of six banks and the crossbar's south stage; at the height that its own
+# units ask for, its rows overflowed horizontally in global route, so it keeps a floor of its own.
+set band_height(1) [expr {max($band_height(1), $::env(BAND1_LEAST))}]
+set scale [expr {($free_height - $band_height(1)) / ($band_height(2) + $band_height(3))}]
 foreach band {1 2 3} {
-    set band_height($band) [expr {$band_height($band) * $scale}]
+    if {$band > 1} {
+        set band_height($band) [expr {$band_height($band) * $scale}]
+    }
     puts [format "floorplan: band %d is %.2f um high (plan's first estimate %s um)" $band $band_height($band) \
         [lindex $::env(BAND_ESTIMATES) [expr {$band - 1}]]]
 }
@@ -225,6 +230,21 @@ foreach inst $macros {
         [expr {[$box xMax] + $pad}] [expr {[$box yMax] + $pad}]
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Keep the channels beside the stacked tiers for wires
+# Beside tiers 2 and 3 and tiers 4 and 5 the channels are the only way between the bands. Cells
+# placed there took the tracks of the bus wires, and global route overflowed along them.
+set channel_blockages 0
+foreach {low high} [list $tier_y(2) [expr {$tier_y(3) + $macro_height}] $tier_y(4) [expr {$tier_y(5) + $macro_height}]] {
+    foreach {left right} [list A B B C] {
+        set x1 [expr {$column_x($left) + $macro_width + $halo}]
+        set x2 [expr {$column_x($right) - $halo}]
+        odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($low * $dbu)}] \
+            [expr {round($x2 * $dbu)}] [expr {round($high * $dbu)}]
+        incr channel_blockages
+    }
+}
+puts "floorplan: $channel_blockages channel segments kept free of cells"
 
 # Report the bands
 set band_low(1) [expr {$tier_y(1) + $macro_height}]

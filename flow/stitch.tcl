@@ -249,6 +249,59 @@ proc build_tree {net} {
     }
     return [list $levels $buffers]
 }
+# Join inverter pairs into the nets that feed them
+# Synthesis buffered the reset at each kept module with a pair of inverters, so the reset became
+# three wide nets in series and got three trees in series, 2.2 ns over its bound. The loads behind
+# each pair move onto the pair's input net, and the pair goes, so that one tree serves them all.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc is_inverter {inst} {
+    string match sg13g2_inv_* [[$inst getMaster] getName]
+}
+set joined_pairs 0
+set changed 1
+while {$changed} {
+    set changed 0
+    set names [lmap inst [$block getInsts] {expr {[is_inverter $inst] ? [$inst getName] : [continue]}}]
+    foreach name $names {
+        set second [$block findInst $name]
+        if {$second eq "NULL"} continue
+        set middle [[$second findITerm A] getNet]
+        set output [[$second findITerm Y] getNet]
+        if {$middle eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} continue
+        set first_pin [driver_of $middle]
+        if {$first_pin eq "" || ![is_inverter [$first_pin getInst]]} continue
+        set source [[[$first_pin getInst] findITerm A] getNet]
+        if {$source eq "NULL" || [$source getSigType] ni {SIGNAL RESET}} continue
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] < $fanout} continue
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $source
+        }
+        odb::dbInst_destroy $second
+        odb::dbNet_destroy $output
+        if {[llength [$middle getITerms]] == 1 && ![llength [$middle getBTerms]]} {
+            odb::dbInst_destroy [$first_pin getInst]
+            odb::dbNet_destroy $middle
+        }
+        incr joined_pairs
+        set changed 1
+    }
+}
+puts "stitch: $joined_pairs inverter pairs joined into the nets in front of them"
+
 set wide {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL RESET SCAN}} continue

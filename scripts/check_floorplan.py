@@ -320,7 +320,7 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.config)
-    for key in ("CORE_UTILIZATION", "CORE_ASPECT", "MACRO_HALO", "MACRO_SLOTS", "HISTORY_BANK", "SCAN_CHAINS",
+    for key in ("CORE_UTILIZATION", "PLACED_GROWTH", "CORE_ASPECT", "MACRO_HALO", "MACRO_SLOTS", "HISTORY_BANK", "SCAN_CHAINS",
                 "CHAIN_SPREAD", "SIGNAL_LAYERS", "SCAN_FLOP", "LOCKUP_LATCH"):
         if key not in settings:
             sys.exit(f"check: {args.config} sets no {key}")
@@ -356,18 +356,21 @@ def main():
                    f"core {(core[2] - core[0]) / dbu:.2f} x {(core_top - core[1]) / dbu:.2f} um, aspect {core_aspect:.4f}")
 
     # Utilization
+    # The target is the placed area, after scan flops, stitching, lockup latches and repair; the
+    # synthesized figure is printed beside it to show the growth that the floorplan assumed.
     macro_area = sum(masters[c[0]]["size"][0] * masters[c[0]]["size"][1] for c in macros.values())
+    free_area = core_area - macro_area
     cells, synthesized = netlist_area(args.netlist, masters)
     target = float(settings["CORE_UTILIZATION"])
-    sized = synthesized / (core_area - macro_area)
-    failures.check("utilization", abs(sized - target) <= UTILIZATION_TOLERANCE,
-                   f"{cells} synthesized cells of {synthesized:.0f} um2 fill {100 * sized:.1f}% of the "
-                   f"{core_area - macro_area:.0f} um2 beside the macros, target {100 * target:.0f} +- "
-                   f"{100 * UTILIZATION_TOLERANCE:.0f}%")
-    placed = sum(masters[c[0]]["size"][0] * masters[c[0]]["size"][1]
-                 for c in design["components"].values() if c[0].startswith("sg13g2_"))
-    print(f"check: placed cells of {placed:.0f} um2 fill {100 * placed / (core_area - macro_area):.1f}% "
-          f"of that area after scan and repair", flush=True)
+    growth = float(settings["PLACED_GROWTH"])
+    placed_cells = [c for c in design["components"].values() if c[0].startswith("sg13g2_")]
+    placed = sum(masters[c[0]]["size"][0] * masters[c[0]]["size"][1] for c in placed_cells)
+    print(f"check: {cells} synthesized cells of {synthesized:.0f} um2 fill {100 * synthesized / free_area:.1f}% "
+          f"of the {free_area:.0f} um2 beside the macros; placed over synthesized {placed / synthesized:.3f}, "
+          f"floorplan assumed {growth:.3f}", flush=True)
+    failures.check("utilization", abs(placed / free_area - target) <= UTILIZATION_TOLERANCE,
+                   f"{len(placed_cells)} placed cells of {placed:.0f} um2 fill {100 * placed / free_area:.1f}% "
+                   f"of that area, target {100 * target:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%")
 
     # Keep-outs
     halo = round(float(settings["MACRO_HALO"]) * dbu)
