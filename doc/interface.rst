@@ -141,8 +141,11 @@ Reading the memories
 
 A MEM_DATA_LO read is answered when no control sample is being processed
 and neither the clear nor MBIST is running. axi_rvalid stays low until then,
-up to one control sample. You can read the Gram bank (18) between control
-samples to compare every entry with a model.
+up to one control sample. The Gram bank (18) is an exception: it holds its
+final values for the control sample once the solve has ended, so a read of
+it is also answered during the update phase. Issue the Gram reads right
+after channel 13 to compare every entry with a model while the update runs,
+which leaves the short gap between control samples at 8 lanes free.
 
 Same-resource rules
 ~~~~~~~~~~~~~~~~~~~
@@ -155,7 +158,8 @@ AXI read and write of one register in one cycle      The write is taken first an
 Write address and write data                         Taken together, once both are valid.
 AXI model write while the filtered-x reads the       The write waits until the phase ends.
 model bank
-MEM_DATA_LO read during a control sample             The read waits until the sample has been processed.
+MEM_DATA_LO read during a control sample             The read waits until the sample has been processed,
+                                                     or for the Gram bank until the update phase.
 Stream words during rst_n, the clear or MBIST        Not accepted; they wait.
 MBIST request during a control sample                Granted after that sample's update. No new sample is
                                                      started in between.

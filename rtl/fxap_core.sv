@@ -102,6 +102,9 @@ module fxap_core #(
     logic [3:0] store_mask;
     logic       model_bank_free;
     logic       memory_read_allowed;
+    logic       gram_read_allowed;
+    logic       gram_read_fire;
+    logic       read_direct;
 
     // lane array control
     logic       shadow_write;
@@ -229,6 +232,7 @@ module fxap_core #(
         .mbist_grant         (mbist_grant),
         .model_bank_free     (model_bank_free),
         .memory_read_allowed (memory_read_allowed),
+        .gram_read_allowed   (gram_read_allowed),
         .clear_write         (clear_write),
         .clear_addr          (clear_addr),
         .operand_read        (operand_read),
@@ -279,7 +283,7 @@ module fxap_core #(
         .clk          (clk),
         .rst_n        (rst_n),
         .bank_rdata   (bank_rdata),
-        .operand_read (operand_read || read_fire),
+        .operand_read (operand_read || (read_fire && !gram_read_fire)),
         .operand_bank (operand_read ? operand_bank : mem_read_bank),
         .operand_word (operand_word),
         .weight_read  (weight_access && !weight_write),
@@ -389,12 +393,18 @@ module fxap_core #(
     end
 
     // Fetch a memory word between control samples
-    assign read_fire = mem_read_req && !mem_read_ack && !read_waiting && memory_read_allowed
-                    && !(model_write_fire && mem_read_bank == 5'd16);
+    // The Gram bank is final and idle during the update phase, so its reads
+    // are served then from its own read register, past the busy crossbar.
+    assign gram_read_fire = mem_read_req && !mem_read_ack && !read_waiting && !memory_read_allowed
+                         && gram_read_allowed && (mem_read_bank == 5'd18);
+    assign read_fire = gram_read_fire
+                    || (mem_read_req && !mem_read_ack && !read_waiting && memory_read_allowed
+                        && !(model_write_fire && mem_read_bank == 5'd16));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_line     <= '0;
+            read_direct   <= 1'b0;
             read_waiting  <= 1'b0;
             mem_read_ack  <= 1'b0;
             mem_read_data <= '0;
@@ -402,11 +412,12 @@ module fxap_core #(
             read_line <= READ_LATENCY'({read_line, read_fire});
             if (read_fire) begin
                 read_waiting <= 1'b1;
+                read_direct  <= gram_read_fire;
             end
             if (read_line[READ_LATENCY-1]) begin
                 read_waiting  <= 1'b0;
                 mem_read_ack  <= 1'b1;
-                mem_read_data <= operand_word;
+                mem_read_data <= read_direct ? bank_rdata[18] : operand_word;
             end else if (!mem_read_req) begin
                 mem_read_ack <= 1'b0;
             end

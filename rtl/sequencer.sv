@@ -44,6 +44,7 @@ module sequencer #(
     output logic        mbist_grant,
     output logic        model_bank_free,
     output logic        memory_read_allowed,
+    output logic        gram_read_allowed,
 
     // memory clear
     output logic        clear_write,
@@ -897,6 +898,7 @@ module sequencer #(
     assign slot128             = sample_count[6:0];
     assign start_allowed       = (phase == PHASE_IDLE) && !mbist_request;
     assign memory_read_allowed = (phase == PHASE_IDLE) && !mbist_request;
+    assign gram_read_allowed   = (phase == PHASE_UPDATE) && !mbist_request;
     assign busy                = (phase == PHASE_RECEIVE) || (phase == PHASE_OUTPUT) || (phase == PHASE_WAIT_MICS)
                               || (phase == PHASE_FILTERX) || (phase == PHASE_GRAM) || (phase == PHASE_SOLVE)
                               || (phase == PHASE_UPDATE);
