@@ -18,8 +18,13 @@ db = $(BUILD)/$(1)/lapidary_fxap.odb
 .PHONY: synth $(STAGES) early report check ci clean
 .DELETE_ON_ERROR:
 
+# Resynthesize when LANES changes
+# make sees no variable change by itself, so the lane count is kept in a file that changes with it.
+LANES_STAMP := $(BUILD)/synth/lanes
+$(shell mkdir -p $(BUILD)/synth; [ "$$(cat $(LANES_STAMP) 2>/dev/null)" = "$(LANES)" ] || echo $(LANES) > $(LANES_STAMP))
+
 synth: $(NETLIST)
-$(BUILD)/synth/lapidary_fxap.v: $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc constraints/lapidary_fxap.sdc
+$(BUILD)/synth/lapidary_fxap.v: $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc constraints/lapidary_fxap.sdc $(LANES_STAMP)
 	mkdir -p $(BUILD)/synth
 	SYNTH_DIR=$(BUILD)/synth $(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	python3 flow/unit_area.py $@ $(CELL_LEF) $(MACRO_LEFS) > $(BUILD)/synth/unit_area.rpt
@@ -52,16 +57,20 @@ report: $(call db,dplace)
 	done
 	STAGE_DIR=$(BUILD)/report INPUT_DB=$(call db,dplace) $(PNR_RUN) flow/report_route.tcl > $(BUILD)/report/route.log 2>&1 \
 	    || (tail -30 $(BUILD)/report/route.log; exit 1)
-	grep -E '^report:|overflow' $(BUILD)/report/route.log
+	grep -E '^report:' $(BUILD)/report/route.log
+	grep -i overflow $(BUILD)/report/route.log | tail -1
 	STAGE_DIR=$(BUILD)/report PICTURE_DEF=$(BUILD)/report/lapidary_fxap.def PICTURE_NAME=placed \
 	    $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/report/picture.log 2>&1 || (tail -20 $(BUILD)/report/picture.log; exit 1)
+	python3 flow/layout_map.py --def $(BUILD)/report/lapidary_fxap.def --lef $(CELL_LEF) $(MACRO_LEFS) \
+	    --congestion $(BUILD)/report/congestion.rpt --placed $(BUILD)/report/placed_map.png \
+	    --congestion-png $(BUILD)/report/congestion_map.png
 
 check: $(call db,dplace)
 	python3 scripts/check_floorplan.py --def $(BUILD)/dplace/lapidary_fxap.def --netlist $(NETLIST) \
 	    --config flow/config.mk --lef $(CELL_LEF) $(MACRO_LEFS)
 
 early: $(call db,dplace)
-	$(SIGNOFF) run signoff/lapidary_fxap.toml --early $(BUILD)/dplace/lapidary_fxap.def --out $(BUILD)/signoff_early
+	$(SIGNOFF) run signoff/lapidary_fxap.toml -j $(SIGNOFF_CORES) --early $(BUILD)/dplace/lapidary_fxap.def --out $(BUILD)/signoff_early
 
 # Continuous integration
 # Each step is timed, and make stops at the first that fails. Threads are pinned so that the layout
@@ -72,7 +81,7 @@ ci_step = @echo "ci: $(1)"; start=$$(date +%s); $(1) || exit 1; echo "ci: $(1) t
 ci:
 	$(call ci_step,python3 model/test_model.py)
 	$(call ci_step,python3 model/test_gram.py)
-	$(call ci_step,$(SIGNOFF) run signoff/lapidary_fxap.toml --only lock$(comma)design$(comma)bench --out build/ci_function)
+	$(call ci_step,$(SIGNOFF) run signoff/lapidary_fxap.toml -j $(SIGNOFF_CORES) --only lock$(comma)design$(comma)bench --out build/ci_function)
 	$(call ci_step,$(MAKE) synth SYNTH_THREADS=$(CI_THREADS))
 	$(call ci_step,$(MAKE) dplace PNR_THREADS=$(CI_THREADS))
 	$(call ci_step,$(MAKE) check PNR_THREADS=$(CI_THREADS))

@@ -8,7 +8,6 @@ read_def $::env(PICTURE_DEF)
 # Draw the whole block
 set name $::env(PICTURE_NAME)
 save_image -width 2400 $::env(STAGE_DIR)/$name.png
-save_image -width 1000 $::env(STAGE_DIR)/${name}_small.png
 
 # Draw the southwest corner, where the clock enters
 set box [[ord::get_db_block] getDieArea]

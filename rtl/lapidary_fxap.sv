@@ -1,7 +1,7 @@
 // LAPIDARY-FXAP top level
 
 module lapidary_fxap #(
-    parameter int LANES = 16
+    parameter int LANES = 8
 ) (
     // clock and reset
     input  logic        clk,

@@ -17,3 +17,4 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE) -exit -no_init
 
 # Sign-off
 SIGNOFF := signoff
+SIGNOFF_CORES ?= 6
