@@ -81,7 +81,7 @@ ci_step = @echo "ci: $(1)"; start=$$(date +%s); $(1) || exit 1; echo "ci: $(1) t
 ci:
 	$(call ci_step,python3 model/test_model.py)
 	$(call ci_step,python3 model/test_gram.py)
-	$(call ci_step,$(SIGNOFF) run signoff/lapidary_fxap.toml -j $(SIGNOFF_CORES) --only lock$(comma)design$(comma)bench --out build/ci_function)
+	$(call ci_step,$(SIGNOFF) run signoff/lapidary_fxap.toml -j $(SIGNOFF_CORES) --only lock$(comma)design$(comma)bench$(comma)mutants --out build/ci_function)
 	$(call ci_step,$(MAKE) synth SYNTH_THREADS=$(CI_THREADS))
 	$(call ci_step,$(MAKE) dplace PNR_THREADS=$(CI_THREADS))
 	$(call ci_step,$(MAKE) check PNR_THREADS=$(CI_THREADS))
