@@ -41,7 +41,8 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
 
 # Synthesize
-synthesize
+# The inner stages only guide the equivalence check and leave the netlist as it is.
+synthesize -stages $out_dir/stages
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cell_usage.rpt
 report_cell_usage -flat > $out_dir/cell_usage_flat.rpt

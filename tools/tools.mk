@@ -18,3 +18,6 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE) -exit -no_init
 # Sign-off
 SIGNOFF := signoff
 SIGNOFF_CORES ?= 6
+
+# Hooks for steps that use the place-and-route tool's own commands
+export HOOK_DIR := tools/hooks
