@@ -23,8 +23,10 @@ if {$functional} {
         error "expected one axi_clk gate in clock_reset, found [llength $axi_gate]"
     }
     # The source is the gate's own clock pin, so the divider's latency follows the clk tree into the
-    # gate and never the enable register behind GATE.
-    create_generated_clock -name axi_clk -source [get_pins -of_objects $axi_gate -filter "direction == input && name == CLK"] \
+    # gate and never the enable register behind GATE. Name the master as well: without it the timer
+    # searches back from a clock gate's CLK pin for the master and never returns.
+    create_generated_clock -name axi_clk -master_clock clk \
+        -source [get_pins -of_objects $axi_gate -filter "direction == input && name == CLK"] \
         -edges {1 2 5} [get_pins -of_objects $axi_gate -filter "direction == output"]
 }
 
@@ -103,14 +105,18 @@ if {$functional} {
     # Streams and clock phase
     set stream_inputs [get_ports {sample_data* sample_valid antinoise_ready clock_phase}]
     set stream_outputs [get_ports {sample_ready antinoise_data* antinoise_valid}]
-    # The scan ports are idle here; they keep the stream budget so that every port is constrained.
-    set test_inputs [get_ports {scan_mode scan_enable scan_in*}]
-    set test_outputs [get_ports scan_out*]
     set outside [at_mean_arrival clk]
-    set_input_delay {*}$outside -max 3.1 [concat $stream_inputs $test_inputs]
-    set_input_delay {*}$outside -min 0.0 [concat $stream_inputs $test_inputs]
-    set_output_delay {*}$outside -max 3.5 [concat $stream_outputs $test_outputs]
-    set_output_delay {*}$outside -min 0.0 [concat $stream_outputs $test_outputs]
+    set_input_delay {*}$outside -max 3.1 $stream_inputs
+    set_input_delay {*}$outside -min 0.0 $stream_inputs
+    set_output_delay {*}$outside -max 3.5 $stream_outputs
+    set_output_delay {*}$outside -min 0.0 $stream_outputs
+
+    # Scan ports
+    # Outside test the SoC keeps scan_enable low, scan_in is not sampled and scan_mode holds scan_out
+    # low, so these ports have no budget here. Bound scan_enable and scan_in to one clk period instead.
+    # scan_enable is not held by case analysis, because the layout flow reads this mode and would
+    # then leave its port without a buffer.
+    set_max_delay $clk_period -ignore_clock_latency -from [get_ports {scan_enable scan_in*}]
 
     # AXI
     set axi_inputs [get_ports axi_* -filter "direction == input"]
@@ -146,13 +152,10 @@ if {$functional} {
 set tap_registers [all_registers -clock tck]
 # START crosses in a two-flop synchronizer and FAIL_INJECT is static while a test runs. Bound both to
 # one clk period so that the level settles before the first stage samples it; hold has no meaning
-# between the unrelated clocks.
+# between the unrelated clocks. tap_trst_n clears START through its reset arc, which the timer does
+# not trace, so this bound also covers the cleared level on its way to the synchronizer.
 set_max_delay 7.7505 -ignore_clock_latency -from $tap_registers -to $clk_domain
 set_false_path -hold -from $tap_registers -to $clk_domain
-# tap_trst_n clears START asynchronously, so it reaches the synchronizer through the register's
-# reset arc. Bound it to its own input budget plus one clk period.
-set_max_delay 27.7505 -ignore_clock_latency -from [get_ports tap_trst_n] -to $clk_domain
-set_false_path -hold -from [get_ports tap_trst_n] -to $clk_domain
 # DONE and RUNNING cross in two-flop synchronizers, and the pass flags are static before DONE rises.
 # Bound them to one clk period so that the TAP copies settled values.
 set_max_delay 7.7505 -ignore_clock_latency -from $clk_domain -to [get_clocks tck]
