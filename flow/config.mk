@@ -8,7 +8,14 @@ export MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist 
 export MACRO_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 export SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                    $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                   $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 export RC_SETTINGS = $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export LAYER_MAP = $(PLATFORM_DIR)/sg13g2.lyt
+export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(PLATFORM_DIR)/gds/$(m).gds)
 # pads, bus holders and the platform's barred cells; delay cells are free for hold repair
 export DONT_USE = sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* \
                   sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp
@@ -19,17 +26,17 @@ export SYNTH_KEEP_MODULES = fxap_core sample_input sequencer crossbar lane_array
                             clock_reset memory_banks sram_bank
 
 # Floorplan
-# CORE_UTILIZATION is the placed standard-cell area over the core area beside the macros. The
-# floorplan sizes the core from the synthesized area times PLACED_GROWTH, measured on the LANES=16
-# run: 2,167,421 um2 synthesized became 2,760,793 um2 placed after dplace, 1.274 times as much.
-# The scan flops add 424,860 um2 (21,328 swaps), the reset and scan_enable trees and repair add
-# 164,751 um2 net of the synthesis buffers that the floorplan drops, ties and lockups 4,000.
+# CORE_UTILIZATION is the routed standard-cell area over the core area beside the macros, fill
+# aside. The floorplan sizes the core from the synthesized area times CELL_GROWTH, measured on the
+# first routed run at 8 lanes: 1,671,516 um2 synthesized became 2,273,822 um2 routed, 1.360 times
+# as much. Scan flops, the reset and scan_enable trees and placement repair give 1.29 of it, and the
+# clock tree and the hold buffers most of the rest.
 export CORE_UTILIZATION = 0.62
-export PLACED_GROWTH = 1.274
+export CELL_GROWTH = 1.360
 export CORE_ASPECT = 1.6
 # die margin on the row and track grids, 1.6 times wider on the sides so that the die keeps the core's aspect
-export DIE_MARGIN_Y = 37.8
-export DIE_MARGIN_X = 60.48
+export DIE_MARGIN_Y = 41.58
+export DIE_MARGIN_X = 66.72
 export WEST_STRIP = 250
 export EAST_STRIP = 100
 export COLUMN_CHANNEL = 100
@@ -75,9 +82,28 @@ export CHAIN_SPREAD = 8
 # Placement
 export PLACE_DENSITY = 0.70
 
+# Placement repair
+# Repair after legalizing reads the chains' wires and the trees of the stitch step.
+export PLACE_SETUP_MARGIN = 0.0
+export MAX_WIRE_LENGTH = 1400
+
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_MAX_SKEW = 0.3
 # Hold into the SRAMs needs margin at the fast corner
 export HOLD_MARGIN = 0.1
+
+# Global route
+# Metal1 carries the rails and pin access, Metal2 the pin escapes; the upper layers keep more tracks.
+export GRT_ADJUST = Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_MARGIN = 30
+
+# Detailed route and fill
+# Fillers only, since decap cells break the Metal1 rule M1.b
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export ROUTE_ITERATIONS = 64
+
+# Repair on the routed layout
+export ROUTED_HOLD_MARGIN = 0.05

@@ -1,4 +1,4 @@
-# Detailed placement
+# Detailed placement and repair
 
 source flow/libraries.tcl
 read_db $::env(INPUT_DB)
@@ -6,10 +6,32 @@ read_sdc constraints/func.sdc
 source $::env(RC_SETTINGS)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
+run_hook after_sdc
 
 # Legalize
 detailed_placement
+
+# Repair slew, capacitance and fanout on the placed wires
+# Long wires get buffers as well: the lanes' broadcast operands and the scan ports span the die.
+# scan_mode is freed from its case analysis meanwhile, because the repair leaves the nets of such
+# ports unbuffered.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+set_case_analysis 0 [get_ports scan_mode]
+detailed_placement
+
+# Repair setup with ideal clocks
+# The clock tree adds skew later, so this only shortens what the placement left long.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+detailed_placement
 check_placement
+
+# Report
+estimate_parasitics -placement
+puts "dplace: setup WNS [format %.3f [sta::worst_slack -max]] ns, TNS [format %.3f [sta::total_negative_slack -max]] ns"
+report_design_area
 
 # Save
 write_db $::env(STAGE_DIR)/lapidary_fxap.odb

@@ -35,7 +35,7 @@ remove_buffers
 
 # Size the core for the placed cells
 set util $::env(CORE_UTILIZATION)
-set growth $::env(PLACED_GROWTH)
+set growth $::env(CELL_GROWTH)
 set aspect $::env(CORE_ASPECT)
 set core_area [expr {$macro_area + $cell_area * $growth / $util}]
 puts [format "floorplan: %.0f um2 of cells expected after scan and repair, at %.0f%% of the area beside the macros" \

@@ -56,8 +56,9 @@ set bar [expr {round($::env(BAR_WIDTH) * $dbu)}]
 set bar_gap [expr {round($::env(BAR_SPACING) * $dbu)}]
 set edge_gap [expr {round(3.0 * $dbu)}]
 set clearance [expr {round(2.0 * $dbu)}]
-set cut_pitch [expr {round(0.84 * $dbu)}]
 set reach [expr {round(10.0 * $dbu)}]
+set rail_clearance [expr {round(0.6 * $dbu)}]
+set overlap [expr {round(10.0 * $dbu)}]
 
 proc um {value} {
     format %.3f [expr {double($value) / $::dbu}]
@@ -68,14 +69,44 @@ proc add_box {wire layer x1 y1 x2 y2} {
         [expr {max($x1, $x2)}] [expr {max($y1, $y2)}] STRIPE
 }
 
-# Fill an overlap of Metal5 and TopMetal1 with single cuts.
+# Join Metal5 and TopMetal1 over an overlap with one array of cuts
+# An array, not single vias, so that wide Metal5 meets the rule of two cuts or more.
+set cut_layer [$tech findLayer TopVia1]
 proc add_cuts {wire x1 y1 x2 y2} {
-    set inset [expr {round(0.42 * $::dbu)}]
-    for {set x [expr {min($x1, $x2) + $inset}]} {$x <= max($x1, $x2) - $inset} {incr x $::cut_pitch} {
-        for {set y [expr {min($y1, $y2) + $inset}]} {$y <= max($y1, $y2) - $inset} {incr y $::cut_pitch} {
-            odb::dbSBox_create $wire $::top_via $x $y STRIPE
-        }
+    set cut [expr {round(0.42 * $::dbu)}]
+    set space [expr {round(0.42 * $::dbu)}]
+    set top_enclosure [expr {round(0.42 * $::dbu)}]
+    set bottom_enclosure [expr {round(0.1 * $::dbu)}]
+    set width [expr {abs($x2 - $x1)}]
+    set height [expr {abs($y2 - $y1)}]
+    set columns [expr {($width - 2 * $top_enclosure + $space) / ($cut + $space)}]
+    set rows [expr {($height - 2 * $top_enclosure + $space) / ($cut + $space)}]
+    if {$columns < 2 || $rows < 2} {
+        error "no room for an array of cuts in [um $width] x [um $height] um"
     }
+    set name "edge_via_${columns}x${rows}"
+    set via [$::block findVia $name]
+    if {$via eq "NULL"} {
+        set via [odb::dbVia_create $::block $name]
+        $via setViaGenerateRule [$::tech findViaGenerateRule viagen56]
+        set params [odb::dbViaParams]
+        $params setBottomLayer $::metal5
+        $params setCutLayer $::cut_layer
+        $params setTopLayer $::top_metal
+        $params setXCutSize $cut
+        $params setYCutSize $cut
+        $params setXCutSpacing $space
+        $params setYCutSpacing $space
+        $params setXBottomEnclosure $bottom_enclosure
+        $params setYBottomEnclosure $bottom_enclosure
+        $params setXTopEnclosure $top_enclosure
+        $params setYTopEnclosure $top_enclosure
+        $params setNumCutRows $rows
+        $params setNumCutCols $columns
+        $via setViaParams $params
+    }
+    odb::dbSBox_create $wire $via [expr {(min($x1, $x2) + max($x1, $x2)) / 2}] \
+        [expr {(min($y1, $y2) + max($y1, $y2)) / 2}] STRIPE
 }
 
 set vdd [$block findNet VDD]
@@ -103,6 +134,7 @@ foreach side {south north} {
     # Reach the bars from the straps
     foreach net [list $vdd $vss] wire [list $vdd_wire $vss_wire] {
         foreach strap_wire [$net getSWires] {
+            if {$strap_wire eq $vdd_wire || $strap_wire eq $vss_wire} continue
             foreach box [$strap_wire getWires] {
                 if {[$box getTechLayer] ne $top_metal || [$box isVia]} continue
                 if {[$box getDY] < [$box getDX]} continue
@@ -110,14 +142,18 @@ foreach side {south north} {
                 if {$side eq "north" && abs([$box yMax] - [$core yMax]) > $reach} continue
                 set x1 [$box xMin]
                 set x2 [$box xMax]
-                set strap_end [expr {$side eq "south" ? [$box yMin] : [$box yMax]}]
+                # Run each extension well into its strap, so that it is longer than wide, which the
+                # extraction needs of a wire
+                set strap_end [expr {($side eq "south" ? [$box yMin] : [$box yMax]) + $sign * $overlap}]
                 if {$net eq $vss} {
                     add_box $wire $top_metal $x1 $inner_near $x2 $strap_end
                 } else {
                     set stub_end [expr {$inner_near + $sign * $clearance}]
                     add_box $wire $top_metal $x1 $stub_end $x2 $strap_end
-                    add_box $wire $metal5 $x1 $outer_far $x2 [expr {$stub_end + $sign * 3 * $clearance}]
-                    add_cuts $wire $x1 $stub_end $x2 [expr {$stub_end + $sign * 3 * $clearance}]
+                    # Keep the jumper's cuts outside the core, clear of the first rail's stacks
+                    set jumper_end [expr {$core_edge - $sign * $rail_clearance}]
+                    add_box $wire $metal5 $x1 $outer_far $x2 $jumper_end
+                    add_cuts $wire $x1 $stub_end $x2 $jumper_end
                     add_cuts $wire $x1 $outer_far $x2 $outer_near
                 }
             }

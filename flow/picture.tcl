@@ -7,7 +7,7 @@ read_def $::env(PICTURE_DEF)
 
 # Draw the whole block
 set name $::env(PICTURE_NAME)
-save_image -width 2400 $::env(STAGE_DIR)/$name.png
+save_image -width $::env(PICTURE_WIDTH) $::env(STAGE_DIR)/$name.png
 
 # Draw the southwest corner, where the clock enters
 set box [[ord::get_db_block] getDieArea]

@@ -48,8 +48,8 @@ proc clock_port {iterm} {
 set tie_high ""
 proc tie_high_net {} {
     if {$::tie_high eq ""} {
-        set cell [odb::dbInst_create $::block [$::db findMaster sg13g2_tiehi] scan_tie_high]
-        set ::tie_high [odb::dbNet_create $::block scan_tie_high]
+        set cell [odb::dbInst_create $::block [$::db findMaster sg13g2_tiehi] scan_tie]
+        set ::tie_high [odb::dbNet_create $::block scan_tie_high_net]
         [$cell findITerm L_HI] connect $::tie_high
     }
     return $::tie_high

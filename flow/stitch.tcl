@@ -130,10 +130,10 @@ proc chain_end_pin {index} {
 }
 
 # Tie for the latches' reset
-set tie_net [$block findNet scan_tie_high]
+set tie_net [$block findNet scan_tie_high_net]
 if {$tie_net eq "NULL"} {
-    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] stitch_tie_high]
-    set tie_net [odb::dbNet_create $block stitch_tie_high]
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] stitch_tie]
+    set tie_net [odb::dbNet_create $block stitch_tie_high_net]
     [$tie findITerm L_HI] connect $tie_net
 }
 

@@ -1,0 +1,29 @@
+# Timing repair on the routed layout
+
+source flow/libraries.tcl
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $::env(RC_SETTINGS)
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+run_hook after_sdc
+
+# Repair setup and hold on extracted wires, routing each round again
+if {![run_hook eco_repair]} {
+    error "no step repairs the routed layout"
+}
+check_placement
+
+# Repair antennas that the new routes made
+lassign [split $::env(SIGNAL_LAYERS) -] bottom top
+repair_routed_antennas [list -bottom_routing_layer $bottom -top_routing_layer $top \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $::env(STAGE_DIR)/route_drc.rpt] eco
+set violations [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]
+puts "eco: $violations antenna violations left"
+run_hook eco_after
+
+# Save
+write_db $::env(STAGE_DIR)/lapidary_fxap.odb
+write_def $::env(STAGE_DIR)/lapidary_fxap.def
+puts "eco: written to $::env(STAGE_DIR)"

@@ -1,0 +1,37 @@
+# Final layout, netlist, parasitics and GDS
+
+source flow/libraries.tcl
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $::env(RC_SETTINGS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+
+# Fill the rows
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Save the layout ahead of extraction, which drops the router's patches
+set out $::env(STAGE_DIR)
+write_db $out/lapidary_fxap.odb
+write_def $out/lapidary_fxap.def
+write_verilog $out/lapidary_fxap.v
+write_verilog -include_pwr_gnd $out/lapidary_fxap_pg.v
+
+# Stream out with the kit's cells and macros
+if {![run_hook final_gds]} {
+    error "no step writes the GDS"
+}
+
+# Extract and time
+# The timer reads the extraction back from its SPEF.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/lapidary_fxap.spef
+read_spef $out/lapidary_fxap.spef
+puts "final: setup WNS [format %.3f [sta::worst_slack -max]] ns, TNS [format %.3f [sta::total_negative_slack -max]] ns"
+puts "final: hold WNS [format %.3f [sta::worst_slack -min]] ns, TNS [format %.3f [sta::total_negative_slack -min]] ns"
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $out/hold.rpt
+report_design_area
+puts "final: written to $out"
