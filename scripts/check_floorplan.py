@@ -1,4 +1,4 @@
-"""Check a placed layout against the floorplan and scan targets."""
+"""Check a placed or routed layout against the floorplan and scan targets."""
 
 import argparse
 import math
@@ -18,6 +18,10 @@ PIN_SIDES = [
 CORNER_PINS = ("clk", "rst_n", "clock_phase")
 CORNER_REACH = 150.0
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+# instance names that the tree builder, hold repair and antenna repair give their cells
+ADDED_CELLS = [("clkbuf", "clock tree"), ("clkload", "clock tree"), ("hold", "hold buffers"),
+               ("ANTENNA", "antenna diodes")]
+SUPPLY_NETS = {"VDD", "VSS"}
 
 
 class Failures:
@@ -53,9 +57,11 @@ def read_lefs(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"size": None, "dirs": {}, "pins": [], "use": {}}
+                masters[name] = {"size": None, "dirs": {}, "pins": [], "use": {}, "class": None}
             elif name is None:
                 continue
+            elif words[0] == "CLASS" and pin is None:
+                masters[name]["class"] = " ".join(words[1:])
             elif words[0] == "SIZE" and pin is None:
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
@@ -80,40 +86,64 @@ def read_lefs(paths):
     return masters
 
 
+# Statements read at the top level of a DEF, and sections whose contents no check needs
+DEF_STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA", "ROW", "TRACKS", "GCELLGRID",
+                  "TECHNOLOGY", "HISTORY", "END"}
+DEF_SKIPPED = {"VIAS", "NONDEFAULTRULES", "PROPERTYDEFINITIONS", "REGIONS", "GROUPS", "FILLS", "SCANCHAINS",
+               "PINPROPERTIES", "STYLES"}
+DEF_SECTIONS = ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES")
+
+
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "rows": [], "wire_layers": set(),
-              "special_layers": set()}
+    design = {"components": {}, "pins": {}, "nets": {}, "routed": set(), "blockages": [], "rows": [],
+              "wire_layers": set(), "special_layers": set()}
     section = None
-    statement = ""
-    for line in open(path):
+    skipped = None
+    parts = []
+    for number, line in enumerate(open(path), 1):
         stripped = line.strip()
+        if not stripped or stripped.startswith("#"):
+            continue
+        if skipped:
+            if stripped.startswith("END " + skipped):
+                skipped = None
+            continue
         if section is None:
+            keyword = stripped.split()[0]
             if stripped.startswith("UNITS DISTANCE MICRONS"):
                 design["dbu"] = int(stripped.split()[3])
-            elif stripped.startswith("DIEAREA"):
+            elif keyword == "DIEAREA":
                 numbers = [int(v) for v in re.findall(r"-?\d+", stripped)]
                 design["die"] = (numbers[0], numbers[1], numbers[2], numbers[3])
-            elif stripped.startswith("ROW "):
+            elif keyword == "ROW":
                 words = stripped.split()
                 design["rows"].append((int(words[3]), int(words[4]), int(words[7]), int(words[9]), int(words[11])))
-            for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
-                if stripped.startswith(name + " "):
-                    section = name
-                    statement = ""
+            elif keyword in DEF_SECTIONS:
+                section = keyword
+                parts = []
+            elif keyword in DEF_SKIPPED:
+                skipped = keyword
+            elif keyword not in DEF_STATEMENTS:
+                sys.exit(f"check: {path}:{number}: unparsed line {stripped[:80]!r}")
             continue
         if stripped.startswith("END " + section):
+            if parts:
+                sys.exit(f"check: {path}:{number}: statement without ';' before END {section}")
             section = None
             continue
-        statement += " " + stripped
+        parts.append(stripped)
         if not stripped.endswith(";"):
             continue
-        text, statement = statement.strip(), ""
+        text = " ".join(parts)
+        parts = []
+        if not text.startswith("- "):
+            sys.exit(f"check: {path}:{number}: unparsed {section} statement {text[:80]!r}")
         if section == "COMPONENTS":
             match = re.match(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
             if match:
                 name, master, x, y, orient = match.groups()
                 design["components"][name] = (master, int(x), int(y), orient)
-            elif text.startswith("- "):
+            else:
                 name, master = text.split()[1:3]
                 design["components"][name] = (master, None, None, None)
         elif section == "PINS":
@@ -129,7 +159,10 @@ def read_def(path):
             name = text.split()[1]
             connections = re.findall(r"\( (\S+) (\S+) \)", text.split("+")[0])
             design["nets"][name] = connections
-            design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW) (\w+)", text))
+            layers = re.findall(r"(?:ROUTED|FIXED|COVER|NEW) (\w+)", text)
+            if layers:
+                design["routed"].add(name)
+                design["wire_layers"].update(layers)
         elif section == "SPECIALNETS":
             design["special_layers"].update(re.findall(r"(?:ROUTED|NEW|\+ LAYER) (\w+)", text))
         elif section == "BLOCKAGES":
@@ -214,6 +247,11 @@ def netlist_area(path, masters):
     return cells, area
 
 
+def family(master):
+    """A cell's name without its drive strength."""
+    return re.sub(r"_\d+$", "", master)
+
+
 def trace_chains(design, masters, chains, scan_flop, latch):
     """Follow each chain from scan_in through SCD and latch D pins to the gate in front of scan_out."""
     loads = defaultdict(list)
@@ -252,24 +290,29 @@ def trace_chains(design, masters, chains, scan_flop, latch):
             frontier = next_nets
         out_cone[index] = cone
     def reached(net):
-        """Loads of a net, also behind the buffers that repair put on it."""
+        """Loads of a net, also behind the buffers and inverters that repair put on it, with the
+        number of inversions on the way."""
         found = []
-        frontier = [net]
-        for _ in range(16):
+        frontier = [(net, 0)]
+        # A chain may run through a functional net's whole buffer tree and the repairs on it.
+        for _ in range(64):
             next_nets = []
-            for item in frontier:
+            for item, parity in frontier:
                 for inst, pin in loads[item]:
                     master = design["components"][inst][0]
-                    if master.startswith("sg13g2_buf") and (inst, "X") in pin_net:
-                        next_nets.append(pin_net[(inst, "X")])
+                    if re.match(r"sg13g2_(buf|dlygate)", master) and (inst, "X") in pin_net:
+                        next_nets.append((pin_net[(inst, "X")], parity))
+                    elif master.startswith("sg13g2_inv") and (inst, "Y") in pin_net:
+                        next_nets.append((pin_net[(inst, "Y")], parity ^ 1))
                     else:
-                        found.append((inst, pin))
+                        found.append((inst, pin, parity))
             if not next_nets:
                 break
             frontier = next_nets
         return found
 
     results = []
+    inverted = 0
     for index in range(chains):
         net = pin_net.get(("PIN", f"scan_in[{index}]"))
         members = []
@@ -278,19 +321,21 @@ def trace_chains(design, masters, chains, scan_flop, latch):
         while net and net not in seen:
             seen.add(net)
             step = None
-            targets = reached(net)
-            for inst, pin in targets:
+            targets = sorted(reached(net), key=lambda target: target[2])
+            for inst, pin, parity in targets:
                 master = design["components"][inst][0]
-                if (master == scan_flop and pin == "SCD") or (master == latch and pin == "D"):
+                if (family(master) == family(scan_flop) and pin == "SCD") or \
+                        (family(master) == family(latch) and pin == "D"):
                     step = (inst, master)
+                    inverted += parity
                     break
             if step is None:
-                ended = any(inst in out_cone[index] for inst, _ in targets)
+                ended = any(inst in out_cone[index] for inst, _, _ in targets)
                 break
             members.append(step)
             net = pin_net.get((step[0], "Q"))
         results.append((members, ended))
-    return results, pin_net, drivers
+    return results, pin_net, drivers, inverted
 
 
 def clock_branch(inst, pin_net, drivers, design, depth=0):
@@ -317,18 +362,31 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist that sized the core")
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--stage", choices=("placed", "final"), default="placed",
+                        help="placed: after detailed placement; final: the routed layout with its fill")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
-    for key in ("CORE_UTILIZATION", "PLACED_GROWTH", "CORE_ASPECT", "MACRO_HALO", "MACRO_SLOTS", "HISTORY_BANK", "SCAN_CHAINS",
+    for key in ("CORE_UTILIZATION", "CELL_GROWTH", "CORE_ASPECT", "MACRO_HALO", "MACRO_SLOTS", "HISTORY_BANK", "SCAN_CHAINS",
                 "CHAIN_SPREAD", "SIGNAL_LAYERS", "SCAN_FLOP", "LOCKUP_LATCH"):
         if key not in settings:
             sys.exit(f"check: {args.config} sets no {key}")
     masters = read_lefs(args.lef)
     print(f"check: reading {args.def_path}", flush=True)
     design = read_def(args.def_path)
+    if "dbu" not in design or "die" not in design:
+        sys.exit(f"check: {args.def_path} gives no UNITS or DIEAREA")
+    unknown = sorted({c[0] for c in design["components"].values() if c[0] not in masters})
+    if unknown:
+        sys.exit(f"check: no LEF for {unknown[:5]}")
     dbu = design["dbu"]
     failures = Failures()
+    print(f"check: {args.stage} layout, {len(design['components'])} instances, {len(design['nets'])} nets",
+          flush=True)
+
+    # Placement
+    unplaced = [name for name, c in design["components"].items() if c[1] is None]
+    failures.check("placement", not unplaced, f"{len(unplaced)} instances unplaced {unplaced[:3]}")
 
     # Outline
     x1, y1, x2, y2 = design["die"]
@@ -356,20 +414,35 @@ def main():
                    f"core {(core[2] - core[0]) / dbu:.2f} x {(core_top - core[1]) / dbu:.2f} um, aspect {core_aspect:.4f}")
 
     # Utilization
-    # The target is the placed area, after scan flops, stitching, lockup latches and repair; the
-    # synthesized figure is printed beside it to show the growth that the floorplan assumed.
+    # The target is the routed cell area, after scan flops, stitching, lockup latches, the clock tree
+    # and every repair. Before routing only the floorplan's sizing can be held to it: the
+    # synthesized area times the growth that the floorplan assumed.
     macro_area = sum(masters[c[0]]["size"][0] * masters[c[0]]["size"][1] for c in macros.values())
     free_area = core_area - macro_area
     cells, synthesized = netlist_area(args.netlist, masters)
     target = float(settings["CORE_UTILIZATION"])
-    growth = float(settings["PLACED_GROWTH"])
-    placed_cells = [c for c in design["components"].values() if c[0].startswith("sg13g2_")]
+    growth = float(settings["CELL_GROWTH"])
+    # Fill and decap cells (CORE SPACER) take no part in the utilization.
+    placed_cells = [c for c in design["components"].values()
+                    if c[0].startswith("sg13g2_") and masters[c[0]]["class"] != "CORE SPACER"]
     placed = sum(masters[c[0]]["size"][0] * masters[c[0]]["size"][1] for c in placed_cells)
+    if args.stage == "final":
+        added = defaultdict(float)
+        for name, c in design["components"].items():
+            if c[0].startswith("sg13g2_") and masters[c[0]]["class"] != "CORE SPACER":
+                kind = next((label for prefix, label in ADDED_CELLS if name.startswith(prefix)), "logic and repair")
+                added[kind] += masters[c[0]]["size"][0] * masters[c[0]]["size"][1]
+        print("check: cell area by origin " + ", ".join(f"{kind} {area:.0f} um2 ({100 * area / free_area:.1f}%)"
+                                                          for kind, area in sorted(added.items())), flush=True)
     print(f"check: {cells} synthesized cells of {synthesized:.0f} um2 fill {100 * synthesized / free_area:.1f}% "
           f"of the {free_area:.0f} um2 beside the macros; placed over synthesized {placed / synthesized:.3f}, "
           f"floorplan assumed {growth:.3f}", flush=True)
-    failures.check("utilization", abs(placed / free_area - target) <= UTILIZATION_TOLERANCE,
-                   f"{len(placed_cells)} placed cells of {placed:.0f} um2 fill {100 * placed / free_area:.1f}% "
+    print(f"check: {len(placed_cells)} placed cells of {placed:.0f} um2 fill {100 * placed / free_area:.1f}% "
+          f"of that area", flush=True)
+    measured = placed if args.stage == "final" else synthesized * growth
+    measured_name = "routed cells" if args.stage == "final" else "synthesized cells times the growth"
+    failures.check("utilization", abs(measured / free_area - target) <= UTILIZATION_TOLERANCE,
+                   f"{measured_name}, {measured:.0f} um2, fill {100 * measured / free_area:.1f}% "
                    f"of that area, target {100 * target:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%")
 
     # Keep-outs
@@ -475,19 +548,28 @@ def main():
                    f"signal pins and wires on {allowed[0]}..{allowed[-1]}; outside: {bad_pins + bad_wires}; "
                    f"supply layers {sorted(design['special_layers'] & set(LAYER_ORDER))}")
 
+    # Routing
+    if args.stage == "final":
+        bare = [name for name, connections in design["nets"].items()
+                if len(connections) > 1 and name not in design["routed"] and name not in SUPPLY_NETS]
+        failures.check("routing", not bare, f"{len(design['routed'])} nets carry wires, {len(bare)} nets of two "
+                                            f"or more pins carry none {bare[:3]}")
+
     # Scan chains
+    # Repair may resize a scan flop or a latch, and hold repair puts delay cells on the chain.
     chains = int(settings["SCAN_CHAINS"])
     scan_flop, latch = settings["SCAN_FLOP"], settings["LOCKUP_LATCH"]
-    traced, pin_net, drivers = trace_chains(design, masters, chains, scan_flop, latch)
-    lengths = [sum(1 for _, master in members if master == scan_flop) for members, _ in traced]
+    traced, pin_net, drivers, inverted = trace_chains(design, masters, chains, scan_flop, latch)
+    lengths = [sum(1 for _, master in members if family(master) == family(scan_flop)) for members, _ in traced]
     unended = [index for index, (_, ended) in enumerate(traced) if not ended]
     spread = max(lengths) - min(lengths)
     failures.check("chains", len(traced) == chains and not unended and spread <= int(settings["CHAIN_SPREAD"])
                    and min(lengths) > 0,
                    f"{chains} chains of {min(lengths)} to {max(lengths)} flops, "
-                   f"{len(unended)} not ending at their scan_out gate {unended[:4]}")
-    stitched = {inst for members, _ in traced for inst, master in members if master == scan_flop}
-    all_flops = {name for name, c in design["components"].items() if c[0] == scan_flop}
+                   f"{len(unended)} not ending at their scan_out gate {unended[:4]}, "
+                   f"{inverted} hops through an odd number of inverters")
+    stitched = {inst for members, _ in traced for inst, master in members if family(master) == family(scan_flop)}
+    all_flops = {name for name, c in design["components"].items() if family(c[0]) == family(scan_flop)}
     failures.check("chains", stitched == all_flops,
                    f"{len(stitched)} of {len(all_flops)} scan flops on a chain")
     unlocked = []
@@ -496,7 +578,7 @@ def main():
         previous = None
         pending_latch = False
         for inst, master in members:
-            if master == latch:
+            if family(master) == family(latch):
                 latches += 1
                 pending_latch = True
                 continue

@@ -1,0 +1,61 @@
+# Layout checks outside the sign-off
+
+# Inputs
+# SPEF_DIR holds one SPEF a corner, named after the corner (the sign-off's parasitics folder). SPEF
+# names one file for every corner instead, and ESTIMATE_RC falls back to placement estimates on a
+# layout that has no extraction yet.
+DEF ?= $(BUILD)/final/lapidary_fxap.def
+GDS ?= $(BUILD)/final/lapidary_fxap.gds
+SPEF_DIR ?=
+SPEF ?=
+ESTIMATE_RC ?=
+LAYOUT_CHECKS ?= $(BUILD)/layout_checks
+LAYOUT_CHECK_RUN ?= $(PNR_RUN)
+LAYOUT_CHECK_JOBS ?= 1
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECK_MODES := func mbist shift capture
+
+# Set NO_CLOCK_SLEW_LIMIT=1 where the constraints set no clock slew limit on purpose
+NO_CLOCK_SLEW_LIMIT ?=
+
+CLOCK_PARASITICS = $(if $(SPEF_DIR),--spef-dir $(SPEF_DIR),$(if $(SPEF),--spef $(SPEF),$(if $(ESTIMATE_RC),--estimate $(ESTIMATE_RC))))
+CLOCK_CHECK = python3 scripts/clock_tree_check.py --def $(DEF) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+    $(foreach mode,$(CHECK_MODES),--mode $(mode)=constraints/$(mode).sdc) \
+    --lib slow $(SLOW_LIBS) --lib typ $(TYP_LIBS) --lib fast $(FAST_LIBS) $(CLOCK_PARASITICS) \
+    --tool '$(LAYOUT_CHECK_RUN)' --jobs $(LAYOUT_CHECK_JOBS)
+
+.PHONY: clock_tree_check clock_slew_check hold_buffers tm2_spacing outline_check layout_checks layout_check_cases
+
+# Clock insertion and skew in every mode and corner
+clock_tree_check:
+	$(CLOCK_CHECK) --checks insertion --out $(LAYOUT_CHECKS)/clock_tree
+
+# Clock slew against the constraints' limit
+clock_slew_check:
+	$(CLOCK_CHECK) --checks slew $(if $(NO_CLOCK_SLEW_LIMIT),--no-slew-limit) --out $(LAYOUT_CHECKS)/clock_slew
+
+# Hold-buffer area
+hold_buffers:
+	mkdir -p $(LAYOUT_CHECKS)
+	HOLD_DEF=$(DEF) HOLD_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" HOLD_REPORT=$(LAYOUT_CHECKS)/hold_sram_pins.rpt \
+	    $(LAYOUT_CHECK_RUN) scripts/hold_buffers.tcl > $(LAYOUT_CHECKS)/hold_buffers.log 2>&1; \
+	    status=$$?; grep -E '^hold:|rror' $(LAYOUT_CHECKS)/hold_buffers.log; exit $$status
+
+# TopMetal2 spacing of wide lines
+tm2_spacing:
+	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py --gds $(GDS)
+
+# Outline, utilization, pins and macros of the routed layout
+outline_check:
+	python3 scripts/check_floorplan.py --stage final --def $(DEF) --netlist $(NETLIST) --config flow/config.mk \
+	    --lef $(CELL_LEF) $(MACRO_LEFS)
+
+layout_checks:
+	$(MAKE) -k clock_tree_check clock_slew_check hold_buffers tm2_spacing outline_check
+
+# Run each check on bad and good inputs
+# CASE_DEF is spoiled for the outline cases; the others are written from nothing.
+CASE_DEF ?= $(BUILD)/dplace/lapidary_fxap.def
+layout_check_cases:
+	python3 tests/cases/layout/layout_cases.py --out $(LAYOUT_CHECKS)/cases --platform $(PLATFORM_DIR) \
+	    --tool '$(LAYOUT_CHECK_RUN)' --python $(KLAYOUT_PYTHON) --def $(CASE_DEF) --netlist $(NETLIST)
