@@ -12,10 +12,10 @@ export PNR_THREADS
 export SYNTH_THREADS
 
 comma := ,
-STAGES := floorplan pdn scan place stitch dplace cts
+STAGES := floorplan pdn scan place stitch dplace cts grt route eco final
 db = $(BUILD)/$(1)/lapidary_fxap.odb
 
-.PHONY: synth $(STAGES) early report check ci clean
+.PHONY: synth $(STAGES) early report pictures check signoff ci clean
 .DELETE_ON_ERROR:
 
 # Resynthesize when LANES changes
@@ -29,23 +29,27 @@ $(BUILD)/synth/lapidary_fxap.v: $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sd
 	SYNTH_DIR=$(BUILD)/synth $(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	python3 flow/unit_area.py $@ $(CELL_LEF) $(MACRO_LEFS) > $(BUILD)/synth/unit_area.rpt
 
-# Run a layout stage: $(1) stage, $(2) the stage it reads
+# Run a layout stage: $(1) stage, $(2) the stage it reads, $(3) its timing corners
 define stage
 $(1): $(call db,$(1))
-$(call db,$(1)): flow/$(1).tcl flow/config.mk flow/libraries.tcl $(2)
+$(call db,$(1)): flow/$(1).tcl flow/config.mk flow/libraries.tcl $(wildcard $(HOOK_DIR)/after_sdc.tcl $(HOOK_DIR)/$(1)_*.tcl) $(2)
 	mkdir -p $(BUILD)/$(1)
-	STAGE_DIR=$(BUILD)/$(1) INPUT_DB=$(2) $(PNR_RUN) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 \
+	STAGE_DIR=$(BUILD)/$(1) INPUT_DB=$(2) STAGE_CORNERS="$(3)" $(PNR_RUN) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 \
 	    || (tail -30 $(BUILD)/$(1)/$(1).log; exit 1)
 	grep -E '^$(1):' $(BUILD)/$(1)/$(1).log || true
 endef
 
-$(eval $(call stage,floorplan,$(NETLIST)))
-$(eval $(call stage,pdn,$(call db,floorplan)))
-$(eval $(call stage,scan,$(call db,pdn)))
-$(eval $(call stage,place,$(call db,scan)))
-$(eval $(call stage,stitch,$(call db,place)))
-$(eval $(call stage,dplace,$(call db,stitch)))
-$(eval $(call stage,cts,$(call db,dplace)))
+$(eval $(call stage,floorplan,$(NETLIST),slow))
+$(eval $(call stage,pdn,$(call db,floorplan),slow))
+$(eval $(call stage,scan,$(call db,pdn),slow))
+$(eval $(call stage,place,$(call db,scan),slow))
+$(eval $(call stage,stitch,$(call db,place),slow))
+$(eval $(call stage,dplace,$(call db,stitch),slow))
+$(eval $(call stage,cts,$(call db,dplace),slow fast))
+$(eval $(call stage,grt,$(call db,cts),slow fast))
+$(eval $(call stage,route,$(call db,grt),slow fast))
+$(eval $(call stage,eco,$(call db,route),slow fast))
+$(eval $(call stage,final,$(call db,eco),slow))
 
 # Report the placed design: timing by mode, densities, global route and pictures
 report: $(call db,dplace)
@@ -65,12 +69,42 @@ report: $(call db,dplace)
 	    --congestion $(BUILD)/report/congestion.rpt --placed $(BUILD)/report/placed_map.png \
 	    --congestion-png $(BUILD)/report/congestion_map.png
 
+# Pictures of the routed layout and of the global-route congestion
+pictures: $(call db,final)
+	mkdir -p $(BUILD)/pictures
+	STAGE_DIR=$(BUILD)/pictures PICTURE_WIDTH=900 PICTURE_DEF=$(BUILD)/final/lapidary_fxap.def PICTURE_NAME=routed \
+	    $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/pictures/picture.log 2>&1 || (tail -20 $(BUILD)/pictures/picture.log; exit 1)
+	python3 flow/layout_map.py --def $(BUILD)/final/lapidary_fxap.def --lef $(CELL_LEF) $(MACRO_LEFS) \
+	    --congestion $(BUILD)/grt/congestion.rpt --placed $(BUILD)/pictures/routed_map.png \
+	    --congestion-png $(BUILD)/pictures/congestion_map.png
+
 check: $(call db,dplace)
 	python3 scripts/check_floorplan.py --def $(BUILD)/dplace/lapidary_fxap.def --netlist $(NETLIST) \
 	    --config flow/config.mk --lef $(CELL_LEF) $(MACRO_LEFS)
 
 early: $(call db,dplace)
 	$(SIGNOFF) run signoff/lapidary_fxap.toml -j $(SIGNOFF_CORES) --early $(BUILD)/dplace/lapidary_fxap.def --out $(BUILD)/signoff_early
+
+# Own checks of the final layout and netlist, and the equivalence check
+include scripts/checks.mk
+include scripts/layout_checks.mk
+include tools/equiv.mk
+
+# Whole sign-off of the routed layout, then the project's own checks
+# Every check runs, and the target fails at the end if any of them failed.
+# The constraints set no clock-path slew limit, so the slew check only reports.
+SIGNOFF_OUT ?= $(BUILD)/signoff
+OWN_CHECKS := check outline_check clock_tree_check clock_slew_check hold_buffers tm2_spacing \
+              scan_shift reset_xcheck equiv
+signoff: $(call db,final)
+	status=0; \
+	$(SIGNOFF) run signoff/lapidary_fxap.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	for target in $(OWN_CHECKS); do \
+	    echo "signoff: make $$target"; \
+	    $(MAKE) $$target SPEF_DIR=$(SIGNOFF_OUT)/parasitics NO_CLOCK_SLEW_LIMIT=1 \
+	        || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Continuous integration
 # Each step is timed, and make stops at the first that fails. Threads are pinned so that the layout
@@ -81,11 +115,20 @@ ci_step = @echo "ci: $(1)"; start=$$(date +%s); $(1) || exit 1; echo "ci: $(1) t
 ci:
 	$(call ci_step,python3 model/test_model.py)
 	$(call ci_step,python3 model/test_gram.py)
-	$(call ci_step,$(SIGNOFF) run signoff/lapidary_fxap.toml -j $(SIGNOFF_CORES) --only lock$(comma)design$(comma)bench$(comma)mutants --out build/ci_function)
+	$(call ci_step,$(SIGNOFF) run signoff/lapidary_fxap.toml -j $(SIGNOFF_CORES) --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out build/ci_function)
 	$(call ci_step,$(MAKE) synth SYNTH_THREADS=$(CI_THREADS))
-	$(call ci_step,$(MAKE) dplace PNR_THREADS=$(CI_THREADS))
+	$(call ci_step,$(MAKE) final PNR_THREADS=$(CI_THREADS))
 	$(call ci_step,$(MAKE) check PNR_THREADS=$(CI_THREADS))
-	@echo "ci: the early sign-off check on the placed DEF is left out; its timer did not finish in 60 minutes (signoff/pending)"
+	$(call ci_step,$(MAKE) outline_check)
+	$(call ci_step,$(MAKE) hold_buffers)
+	$(call ci_step,$(MAKE) tm2_spacing)
+	$(call ci_step,$(MAKE) layout_check_cases)
+	$(call ci_step,$(MAKE) early)
+	$(call ci_step,$(MAKE) equiv)
+	$(call ci_step,$(MAKE) equiv_bad)
+	$(call ci_step,$(MAKE) scan_shift)
+	$(call ci_step,$(MAKE) reset_xcheck)
+	$(call ci_step,$(MAKE) gate_faults)
 
 clean:
 	rm -rf $(BUILD)
