@@ -12,7 +12,7 @@ export PNR_THREADS
 export SYNTH_THREADS
 
 comma := ,
-STAGES := floorplan pdn scan place stitch dplace cts grt route eco final
+STAGES := floorplan pdn scan place stitch dplace cts grt route eco_shift eco final
 db = $(BUILD)/$(1)/lapidary_fxap.odb
 
 .PHONY: synth $(STAGES) early report pictures check signoff ci clean
@@ -29,12 +29,14 @@ $(BUILD)/synth/lapidary_fxap.v: $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sd
 	SYNTH_DIR=$(BUILD)/synth $(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	python3 flow/unit_area.py $@ $(CELL_LEF) $(MACRO_LEFS) > $(BUILD)/synth/unit_area.rpt
 
-# Run a layout stage: $(1) stage, $(2) the stage it reads, $(3) its timing corners
+# Run a layout stage: $(1) stage, $(2) the stage it reads, $(3) its timing corners, $(4) its script
+# if not named after it, $(5) its constraints if not the flow's
 define stage
 $(1): $(call db,$(1))
-$(call db,$(1)): flow/$(1).tcl flow/config.mk flow/libraries.tcl $(wildcard $(HOOK_DIR)/after_sdc.tcl $(HOOK_DIR)/$(1)_*.tcl) $(2)
+$(call db,$(1)): flow/$(or $(4),$(1)).tcl flow/config.mk flow/libraries.tcl $(wildcard $(HOOK_DIR)/after_sdc.tcl $(HOOK_DIR)/$(or $(4),$(1))_*.tcl) $(2)
 	mkdir -p $(BUILD)/$(1)
-	STAGE_DIR=$(BUILD)/$(1) INPUT_DB=$(2) STAGE_CORNERS="$(3)" $(PNR_RUN) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 \
+	STAGE_DIR=$(BUILD)/$(1) INPUT_DB=$(2) STAGE_CORNERS="$(3)" STAGE_SDC=$(or $(5),$(FLOW_SDC)) \
+	    $(PNR_RUN) flow/$(or $(4),$(1)).tcl > $(BUILD)/$(1)/$(1).log 2>&1 \
 	    || (tail -30 $(BUILD)/$(1)/$(1).log; exit 1)
 	grep -E '^$(1):' $(BUILD)/$(1)/$(1).log || true
 endef
@@ -48,7 +50,8 @@ $(eval $(call stage,dplace,$(call db,stitch),slow))
 $(eval $(call stage,cts,$(call db,dplace),slow fast))
 $(eval $(call stage,grt,$(call db,cts),slow fast))
 $(eval $(call stage,route,$(call db,grt),slow fast))
-$(eval $(call stage,eco,$(call db,route),slow fast))
+$(eval $(call stage,eco_shift,$(call db,route),slow fast,eco,constraints/shift.sdc))
+$(eval $(call stage,eco,$(call db,eco_shift),slow fast))
 $(eval $(call stage,final,$(call db,eco),slow))
 
 # Report the placed design: timing by mode, densities, global route and pictures

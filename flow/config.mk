@@ -1,6 +1,8 @@
 # Flow settings for LAPIDARY-FXAP
 
 # Kit, as the sign-off reads it
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -24,6 +26,11 @@ export DONT_USE = sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13
 export SYNTH_KEEP_MODULES = fxap_core sample_input sequencer crossbar lane_array lane adder_tree \
                             antinoise_output gram_solve reciprocal axi_slave mbist_ctrl tap_ctrl \
                             clock_reset memory_banks sram_bank
+
+# Constraints of the flow
+# mbist mode times the functional paths and the BIST paths that func's case analysis removes, so
+# every stage repairs against it. The ECO stage for scan repairs hold in shift mode first.
+export FLOW_SDC ?= constraints/mbist.sdc
 
 # Floorplan
 # CORE_UTILIZATION is the routed standard-cell area over the core area beside the macros, fill
@@ -106,4 +113,8 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ROUTE_ITERATIONS = 64
 
 # Repair on the routed layout
-export ROUTED_HOLD_MARGIN = 0.05
+# The sign-off reads the kit's nominal extraction rules with 1.12 times the capacitance at the slow
+# corner and 0.88 times at the fast one, so the repair keeps margins for both.
+export ROUTED_SETUP_MARGIN = 0.2
+export ROUTED_HOLD_MARGIN = 0.08
+export DESIGN_MARGIN = 10

@@ -2,7 +2,7 @@
 
 source flow/libraries.tcl
 read_db $::env(INPUT_DB)
-read_sdc constraints/func.sdc
+read_sdc $::env(FLOW_SDC)
 source $::env(RC_SETTINGS)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
@@ -20,7 +20,7 @@ detailed_placement
 # Read the constraints again behind the tree
 # Port budgets now count from the mean clock arrival at the registers.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(FLOW_SDC)
 run_hook after_sdc
 estimate_parasitics -placement
 report_clock_skew -digits 3

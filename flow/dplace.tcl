@@ -2,7 +2,7 @@
 
 source flow/libraries.tcl
 read_db $::env(INPUT_DB)
-read_sdc constraints/func.sdc
+read_sdc $::env(FLOW_SDC)
 source $::env(RC_SETTINGS)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
@@ -11,13 +11,18 @@ run_hook after_sdc
 # Legalize
 detailed_placement
 
+# Buffer the ports, so that no port meets logic directly
+unset_case_analysis [get_ports scan_mode]
+buffer_ports
+set_case_analysis 0 [get_ports scan_mode]
+
 # Repair slew, capacitance and fanout on the placed wires
 # Long wires get buffers as well: the lanes' broadcast operands and the scan ports span the die.
 # scan_mode is freed from its case analysis meanwhile, because the repair leaves the nets of such
 # ports unbuffered.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_mode]
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(DESIGN_MARGIN) -cap_margin $::env(DESIGN_MARGIN)
 set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 

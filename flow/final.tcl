@@ -3,7 +3,7 @@
 source flow/libraries.tcl
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(FLOW_SDC)
 source $::env(RC_SETTINGS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 

@@ -6,7 +6,7 @@ foreach lef [list $::env(TECH_LEF) $::env(CELL_LEF) {*}$::env(MACRO_LEFS)] {
 }
 read_verilog $::env(NETLIST)
 link_design lapidary_fxap
-read_sdc constraints/func.sdc
+read_sdc $::env(FLOW_SDC)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

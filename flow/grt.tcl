@@ -3,7 +3,7 @@
 source flow/libraries.tcl
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(FLOW_SDC)
 source $::env(RC_SETTINGS)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
@@ -20,7 +20,7 @@ global_route -congestion_iterations 100 -congestion_report_file $::env(STAGE_DIR
 # reads setup about 3 ns worse than extraction does.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(DESIGN_MARGIN) -cap_margin $::env(DESIGN_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 check_placement
