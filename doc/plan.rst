@@ -502,11 +502,19 @@ Sizes
 ~~~~~
 
 The macros take 2.716 mm2 (16 x 0.1501, 0.0878 for the Gram bank and 0.0747
-for the reference history, from their LEF outlines). With a standard-cell
-area of ``A`` at 62% utilization of the area beside the macros, the core is
-``2.716 + A / 0.62`` mm2, at an aspect ratio of 1.6:1. For the planned
-1.8 mm2 that is 5.62 mm2, 3.0 mm by 1.87 mm. The outline is set from the
-measured cell area at RTL freeze.
+for the reference history, from their LEF outlines). With a routed
+standard-cell area of ``A`` at 62% utilization of the area beside the
+macros, the core is ``2.716 + A / 0.62`` mm2, at an aspect ratio of 1.6:1.
+For the planned 1.8 mm2 that is 5.62 mm2, 3.0 mm by 1.87 mm.
+
+The outline is set from the measured area at RTL freeze. Synthesis gives
+1.672 mm2 of cells at 8 lanes. Scan flops, the reset and scan-enable trees,
+placement repair, the clock tree and the hold buffers make the routed cells
+1.36 times as large, 2.281 mm2 on the first routed layout. The core is then
+``2.716 + 1.672 x 1.36 / 0.62`` = 6.38 mm2, 3195.84 um by 1995.84 um on the
+row and site grid, and the die adds a margin of 41.58 um at the north and
+south edges (the TopMetal1 bars) and 66.72 um at the sides, 3329.28 um by
+2079.00 um.
 
 A 512x64 macro is 784.48 um wide and 191.34 um high, with its signal pins on
 Metal2 along one long edge and obstructions on Metal1 to Metal4. Three macros
@@ -552,11 +560,15 @@ Clock tree
 ~~~~~~~~~~
 
 The farthest sink is about 4.6 mm from the southwest pin. With stock wires
-that alone is about 2.9 ns, so the trunk and spine run on wide Metal4 and
-Metal5 wires with large buffers to keep the insertion delay under 3.0 ns and
-the skew under 0.6 ns over flip-flop, latch and macro clock pins. Clock gates
-are nodes of the tree and each drives about eight flip-flops directly, so the
-levels below each gate are budgeted separately.
+that alone is about 2.9 ns, so the upper half of the tree's levels is routed
+with a wide non-default rule and driven by ``sg13g2_buf_16``, to keep the
+insertion delay under 3.0 ns and the skew under 0.6 ns over flip-flop, latch
+and macro clock pins. Each leaf buffer drives at most eight sinks, the
+library's fanout limit. Clock gates are nodes of the tree, and the levels
+below each gate are balanced against the rest of the tree. The tree builder
+places the buffers itself. A hand-built trunk was not needed, because the
+first routed layout measured 2.60 ns of insertion and 0.48 ns of skew at
+the slow corner.
 
 Timing margins
 ~~~~~~~~~~~~~~

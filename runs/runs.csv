@@ -4,3 +4,6 @@ l16_place,2026-12-24,169c691,dplace,16,156147,2760793,-9.355,-43211.224,-0.674,1
 l9_synth,2026-12-24,169c691 + work tree,synth,9,111047,1737988,,,,,,build/flow_l9; 17807 registers; area from the synthesis results
 l8_synth,2026-12-24,169c691 + work tree,synth,8,106759,1673146,,,,,,build/flow_l8; 17211 registers; area from the synthesis results; chosen as LANES default
 l8_place,2026-12-24,438e69f + work tree,dplace,8,119600,2163013,-5.137,-10230.273,-0.665,49978,,build/flow_l8; 106746 cells synthesized; core sized for 62% placed (62.9% measured); not routed so no DRC
+r1_route,2026-12-24,work tree before 01dc207,final,8,132241,2273822,0.059,0.000,0.059,0,1,build/flow_r1; setup and hold from the routed ECO at slow and fast; 66.1% of the area beside the macros; one Metal2 spacing marker left
+r2_route,2026-12-24,34d34a4,final,8,132168,2280710,0.080,0.000,0.050,0,0,build/flow; setup at slow from final extraction and hold from the routed ECO at slow and fast; 62.3% of the area beside the macros; 0 antenna violations
+r3_route,2026-12-24,fbfe1bf,final,8,131947,2262642,0.210,0.000,0.081,0,0,build/flow; flow repairs against mbist; setup at slow from final extraction and hold from the routed ECO at slow and fast; 61.8% of the area beside the macros
