@@ -3,8 +3,8 @@
 include tools/sim.mk
 
 # Check the final netlist unless NETLIST is given on the command line
-# The root Makefile sets NETLIST to the synthesized netlist, which has no scan chains yet.
-GATE_NETLIST = $(if $(filter file,$(origin NETLIST)),$(BUILD)/final/lapidary_fxap.v,$(NETLIST))
+# The root Makefile sets and exports NETLIST for the synthesized netlist, which has no scan chains.
+GATE_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(BUILD)/final/lapidary_fxap.v)
 GATE_WORK = $(BUILD)/gate
 
 SCAN_SHIFT_ARGS = --chains $(SCAN_CHAINS) --spread $(CHAIN_SPREAD) --unscanned-clock tap_tck
