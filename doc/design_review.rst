@@ -116,7 +116,9 @@ gone. Findings R14 to R17 come from a second reading of the corrected plan.
        each macro launch on the falling edge, chosen from the hold-buffer
        count at the first clock tree. At most about 1,100 repaired SRAM nets.
      - Hold-buffer area script at the first clock tree and every later
-       layout.
+       layout. Run r3_route: 1.58% of the cell area, but 1,579 repaired
+       SRAM nets, so the bound of about 1,100 is not met and neither remedy
+       is built yet.
    * - R11
      - Skew counted over clock-gate pins exceeds 0.6 ns by construction,
        because a gate that feeds more than eight flip-flops needs buffer
@@ -125,7 +127,8 @@ gone. Findings R14 to R17 come from a second reading of the corrected plan.
      - Skew is measured over flip-flop, latch and macro clock pins. Gates are
        tree nodes, and the levels under each gate are budgeted.
      - Insertion and skew script over every mode and corner on the routed,
-       extracted layout.
+       extracted layout. Run r3_route: 2.75 ns and 0.45 ns at the slow
+       corner.
    * - R12
      - The grid could not be drawn: both rails' bars on one layer cross, and
        the turned reference-history macro's Metal4 supply stripes run parallel

@@ -248,13 +248,13 @@ filter. The testbench fails a phase that exceeds its budget.
 Phase               Mapping                                       Budget          At 16 lanes
 ==================  ============================================  ==============  ===========
 Output              Reads ``W[f][0]`` of the 24 filters from the  100             about 40
-                    weight banks, forms ``T[s]`` on the lanes and
-                    the tree, and loads the output buffer.
+                    weight banks, forms ``T[s]`` on the lanes
+                    and the tree, and loads the output buffer.
                     Counted from the acceptance of reference 5
                     to the first output word offered.
 Filtered-x          Lane ``l`` of pass ``p`` holds model          ``P (384 +      1,024
-                    ``M = p LANES + l`` at one tap while the six  6 LANES) + 64``
-                    reference samples of that lag are broadcast,
+                    ``M = p LANES + l`` at one tap while the six  6 LANES)
+                    reference samples of that lag are broadcast,  + 64``
                     one accumulator a reference. The ``6 LANES``
                     results of a pass are written one a cycle.
 Gram                For each stream the 16 consecutive slots      1,000           about 970
@@ -266,8 +266,8 @@ Solve               8 solves, interleaved by microphone.          2,000         
                     last coefficient.
 Update              For each filter, block and microphone, 8      ``24 B 65 +     12,544
                     multiply-accumulate cycles while the next     64``
-                    window is loaded, and 1 cycle a block for the
-                    output term.
+                    window is loaded, and 1 cycle a block for
+                    the output term.
 Whole sample        From the acceptance of channel 0 to           32,256          about 16,700
                     sample_ready high after the update.
 ==================  ============================================  ==============  ===========

@@ -66,19 +66,19 @@ to the clock-tree step.
 Comparison
 ----------
 
-============================  ==============  ==============
-Figure                        l16_place       l8_place
-============================  ==============  ==============
-Synthesized cells             141,729         106,746
-Placed cells (area)           156,147 (2.76)  119,600 (2.16)
-Placed share beside macros    79.0%           62.9%
-Setup WNS / TNS (ns)          -9.36 / -43,211 -5.14 / -10,230
-Hold WNS (ns)                 -0.674          -0.665
-Worst SRAM read slack (ns)    0.410           0.415
-Overflow (total congestion)   115,284         49,978
-Die above 100%                10.4%           3.3%
-Band 1 / 2 / 3 density        92 / 85 / 88%   80 / 76 / 74%
-============================  ==============  ==============
+============================  ===============  ===============
+Figure                        l16_place        l8_place
+============================  ===============  ===============
+Synthesized cells             141,729          106,746
+Placed cells (area)           156,147 (2.76)   119,600 (2.16)
+Placed share beside macros    79.0%            62.9%
+Setup WNS / TNS (ns)          -9.36 / -43,211  -5.14 / -10,230
+Hold WNS (ns)                 -0.674           -0.665
+Worst SRAM read slack (ns)    0.410            0.415
+Overflow (total congestion)   115,284          49,978
+Die above 100%                10.4%            3.3%
+Band 1 / 2 / 3 density        92 / 85 / 88%    80 / 76 / 74%
+============================  ===============  ===============
 
 Not done or not checked
 -----------------------
