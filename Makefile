@@ -52,7 +52,7 @@ $(eval $(call stage,grt,$(call db,cts),slow fast))
 $(eval $(call stage,route,$(call db,grt),slow fast))
 $(eval $(call stage,eco_shift,$(call db,route),slow fast,eco,constraints/shift.sdc))
 $(eval $(call stage,eco,$(call db,eco_shift),slow fast))
-$(eval $(call stage,final,$(call db,eco),slow))
+$(eval $(call stage,final,$(call db,eco),slow fast))
 
 # Report the placed design: timing by mode, densities, global route and pictures
 report: $(call db,dplace)

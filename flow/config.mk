@@ -100,6 +100,8 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_MAX_SKEW = 0.3
 # Hold into the SRAMs needs margin at the fast corner
 export HOLD_MARGIN = 0.1
+# Buffer for an input port that the repairs joined to logic again
+export PORT_BUFFER = sg13g2_buf_2
 
 # Global route
 # Metal1 carries the rails and pin access, Metal2 the pin escapes; the upper layers keep more tracks.
@@ -113,8 +115,14 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ROUTE_ITERATIONS = 64
 
 # Repair on the routed layout
-# The sign-off reads the kit's nominal extraction rules with 1.12 times the capacitance at the slow
-# corner and 0.88 times at the fast one, so the repair keeps margins for both.
-export ROUTED_SETUP_MARGIN = 0.2
-export ROUTED_HOLD_MARGIN = 0.08
+# The sign-off extracts with the kit's nominal rules and the technology LEF's cut resistances, which
+# the database does not take from the LEF, and reads 1.12 times the capacitance at the slow corner and
+# 0.88 times at the fast one. The repair extracts the same way, setup from the slow reading and hold
+# from the fast one. On the layout of run r3_route this reading gave -0.122 ns of setup where the
+# sign-off gave -0.056, and -0.008 ns of hold where it gave -0.009 (runs/eco_r4.rst).
+export SLOW_CAP_SCALE = 1.12
+export FAST_CAP_SCALE = 0.88
+export CUT_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+export ROUTED_SETUP_MARGIN = 0.03
+export ROUTED_HOLD_MARGIN = 0.04
 export DESIGN_MARGIN = 10

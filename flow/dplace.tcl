@@ -30,6 +30,10 @@ detailed_placement
 # The clock tree adds skew later, so this only shortens what the placement left long.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+
+# Buffer the inputs that the repairs joined to logic again, and keep the port nets from here on
+puts "dplace: [buffer_input_ports $::env(PORT_BUFFER)] input ports buffered again"
+puts "dplace: [keep_port_nets] port nets kept"
 detailed_placement
 check_placement
 

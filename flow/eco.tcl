@@ -10,6 +10,8 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS)
 run_hook after_sdc
 
 # Repair setup and hold on extracted wires, routing each round again
+# Setup is judged on the slow reading and hold on the fast one, as the sign-off reads them.
+prepare_readings
 if {![run_hook eco_repair]} {
     error "no step repairs the routed layout"
 }
@@ -22,6 +24,7 @@ repair_routed_antennas [list -bottom_routing_layer $bottom -top_routing_layer $t
 set violations [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]
 puts "eco: $violations antenna violations left"
 run_hook eco_after
+report_readings eco
 
 # Save
 write_db $::env(STAGE_DIR)/lapidary_fxap.odb

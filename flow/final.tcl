@@ -25,13 +25,11 @@ if {![run_hook final_gds]} {
 }
 
 # Extract and time
-# The timer reads the extraction back from its SPEF.
+# The nominal extraction goes to the project's own scripts; setup and hold are reported on the
+# sign-off's slow and fast readings (flow/libraries.tcl).
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/lapidary_fxap.spef
-read_spef $out/lapidary_fxap.spef
-puts "final: setup WNS [format %.3f [sta::worst_slack -max]] ns, TNS [format %.3f [sta::total_negative_slack -max]] ns"
-puts "final: hold WNS [format %.3f [sta::worst_slack -min]] ns, TNS [format %.3f [sta::total_negative_slack -min]] ns"
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $out/setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 3 > $out/hold.rpt
+prepare_readings
+report_readings final
 report_design_area
 puts "final: written to $out"

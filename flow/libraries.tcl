@@ -44,3 +44,99 @@ proc repair_routed_antennas {route_args stage} {
         detailed_route {*}$route_args
     }
 }
+
+# Put a buffer between an input port and the logic that it meets
+# buffer_ports leaves out some inputs, and repairs after it can move loads back onto a
+# port's net. An input whose net reaches more than one pin, or a pin of a cell other than
+# a buffer, inverter, delay cell or diode, gets a buffer of its own; clock inputs (the
+# sources of the SDC's clocks) keep their nets for the tree. Returns the number of buffers inserted.
+proc clock_ports {} {
+    set names {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend names [get_full_name $source]
+        }
+    }
+    return $names
+}
+
+proc buffer_input_ports {buffer} {
+    set clock_ports [clock_ports]
+    set inserted 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports
+            || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set loads 0
+        set logic 0
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[regexp {antenna} $master]} {
+                continue
+            }
+            incr loads
+            if {![regexp {_(buf|inv|dlygate)} $master]} {
+                incr logic
+            }
+        }
+        if {$loads > 1 || $logic > 0} {
+            insert_buffer -buffer_cell $buffer -net [$net getName] -buffer_name port_buffer
+            incr inserted
+        }
+    }
+    return $inserted
+}
+
+# Keep the nets between the ports and their buffers as they are
+# Later repairs then neither split these nets nor join loads to them.
+proc keep_port_nets {} {
+    set clock_ports [clock_ports]
+    set kept 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        $net setDoNotTouch 1
+        incr kept
+    }
+    return $kept
+}
+
+# Extraction as the sign-off reads it
+# The cut layers take the technology LEF's resistances (CUT_RESISTANCE), and the rules are
+# copies of the kit's with the capacitance scaled for the slow and the fast reading, written
+# into the stage's folder. Sets ::reading_rules(slow) and ::reading_rules(fast).
+proc prepare_readings {} {
+    foreach {layer ohms} $::env(CUT_RESISTANCE) {
+        set found [[ord::get_db_tech] findLayer $layer]
+        if {$found eq "NULL"} {
+            error "no cut layer $layer"
+        }
+        $found setResistance $ohms
+    }
+    foreach {role scale} [list slow $::env(SLOW_CAP_SCALE) fast $::env(FAST_CAP_SCALE)] {
+        set ::reading_rules($role) [file join $::env(STAGE_DIR) rcx_$role.rules]
+        puts [exec python3 flow/scale_rules.py $::env(RCX_RULES) $scale $::reading_rules($role)]
+    }
+}
+
+# Extract with one reading's rules and hand the result to the timer
+proc read_extraction {role} {
+    set spef [file join $::env(STAGE_DIR) lapidary_fxap_$role.spef]
+    extract_parasitics -ext_model_file $::reading_rules($role)
+    write_spef $spef
+    read_spef $spef
+}
+
+# Report setup on the slow reading and hold on the fast one
+proc report_readings {stage} {
+    read_extraction slow
+    puts "$stage: setup WNS [format %.3f [sta::worst_slack -max]] ns, TNS [format %.3f [sta::total_negative_slack -max]] ns (slow reading)"
+    report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $::env(STAGE_DIR)/setup.rpt
+    read_extraction fast
+    puts "$stage: hold WNS [format %.3f [sta::worst_slack -min]] ns, TNS [format %.3f [sta::total_negative_slack -min]] ns (fast reading)"
+    report_checks -path_delay min -group_path_count 10 -digits 3 > $::env(STAGE_DIR)/hold.rpt
+}
