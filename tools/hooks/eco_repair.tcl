@@ -1,10 +1,24 @@
 # Repair on extracted parasitics with the place-and-route tool's own routed repair
+# Its extraction holds one rules model at a time, so the repair runs in passes: setup and limits
+# on the slow reading, hold on the fast reading, and setup once more on the slow reading for what
+# the hold buffers took. prepare_readings (flow/libraries.tcl) wrote the two rules files.
 lassign [split $::env(SIGNAL_LAYERS) -] bottom top
-repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-    -design_args [list -slew_margin $::env(DESIGN_MARGIN) -cap_margin $::env(DESIGN_MARGIN)] \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-    -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
-foreach {kind value} [list setup [sta::worst_slack -max] hold [sta::worst_slack -min]] {
-    puts "eco: $kind WNS [format %.3f $value] ns"
-}
+set ::eco_route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
+set ::eco_design_args [list -slew_margin $::env(DESIGN_MARGIN) -cap_margin $::env(DESIGN_MARGIN)]
 
+puts "eco: pass 1, setup and limits on the slow reading"
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_hold \
+    -design_args $::eco_design_args \
+    -extract_args [list -ext_model_file $::reading_rules(slow)] -route_args $::eco_route_args
+puts "eco: after pass 1, setup WNS [format %.3f [sta::worst_slack -max]] ns"
+
+puts "eco: pass 2, hold on the fast reading"
+repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_design \
+    -extract_args [list -ext_model_file $::reading_rules(fast)] -route_args $::eco_route_args
+puts "eco: after pass 2, hold WNS [format %.3f [sta::worst_slack -min]] ns"
+
+puts "eco: pass 3, setup on the slow reading"
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_hold \
+    -design_args $::eco_design_args \
+    -extract_args [list -ext_model_file $::reading_rules(slow)] -route_args $::eco_route_args
+puts "eco: after pass 3, setup WNS [format %.3f [sta::worst_slack -max]] ns"
