@@ -15,7 +15,7 @@ comma := ,
 STAGES := floorplan pdn scan place stitch dplace cts grt route eco_shift eco final
 db = $(BUILD)/$(1)/lapidary_fxap.odb
 
-.PHONY: synth $(STAGES) early report pictures check signoff ci clean
+.PHONY: synth $(STAGES) early report pictures readings check signoff ci clean
 .DELETE_ON_ERROR:
 
 # Resynthesize when LANES changes
@@ -80,6 +80,20 @@ pictures: $(call db,final)
 	python3 flow/layout_map.py --def $(BUILD)/final/lapidary_fxap.def --lef $(CELL_LEF) $(MACRO_LEFS) \
 	    --congestion $(BUILD)/grt/congestion.rpt --placed $(BUILD)/pictures/routed_map.png \
 	    --congestion-png $(BUILD)/pictures/congestion_map.png
+
+# Compare the flow's readings of the routed layout with the sign-off's extraction (runs/eco_r4.rst)
+# READINGS_SPEF_DIR is a sign-off parasitics folder; without it only the flow's readings are taken.
+READINGS_SPEF_DIR ?=
+readings: $(call db,final)
+	for corner in slow fast; do \
+	    for reading in nominal reading $(if $(READINGS_SPEF_DIR),spef); do \
+	        dir=$(BUILD)/readings/$${reading}_$$corner; mkdir -p $$dir; \
+	        STAGE_DIR=$$dir INPUT_DB=$(call db,final) READING=$$reading READING_CORNER=$$corner \
+	            READING_SPEF="$(if $(READINGS_SPEF_DIR),$$(ls $(READINGS_SPEF_DIR)/$${corner}_*.spef))" \
+	            $(PNR_RUN) flow/compare_readings.tcl > $$dir/readings.log 2>&1 || { tail -20 $$dir/readings.log; exit 1; }; \
+	        grep '^readings:' $$dir/readings.log; \
+	    done; \
+	done
 
 check: $(call db,dplace)
 	python3 scripts/check_floorplan.py --def $(BUILD)/dplace/lapidary_fxap.def --netlist $(NETLIST) \
