@@ -116,7 +116,7 @@ gone. Findings R14 to R17 come from a second reading of the corrected plan.
        each macro launch on the falling edge, chosen from the hold-buffer
        count at the first clock tree. At most about 1,100 repaired SRAM nets.
      - Hold-buffer area script at the first clock tree and every later
-       layout. Run r3_route: 1.58% of the cell area, but 1,579 repaired
+       layout. Run r4_route: 1.57% of the cell area, but 1,584 repaired
        SRAM nets, so the bound of about 1,100 is not met and neither remedy
        is built yet.
    * - R11
