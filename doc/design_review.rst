@@ -127,8 +127,8 @@ gone. Findings R14 to R17 come from a second reading of the corrected plan.
      - Skew is measured over flip-flop, latch and macro clock pins. Gates are
        tree nodes, and the levels under each gate are budgeted.
      - Insertion and skew script over every mode and corner on the routed,
-       extracted layout. Run r3_route: 2.75 ns and 0.45 ns at the slow
-       corner.
+       extracted layout. Run r4_signoff, on the sign-off's extraction:
+       2.937 ns and 0.445 ns at the slow corner.
    * - R12
      - The grid could not be drawn: both rails' bars on one layer cross, and
        the turned reference-history macro's Metal4 supply stripes run parallel
