@@ -27,6 +27,13 @@ names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "ax
          "sample_data[24]", "sample_data[25]", "sample_data[26]", "sample_data[27]", "sample_data[28]", "sample_data[29]", "sample_data[30]", "sample_data[31]"]
 reason = "registers are whole 32-bit words, so the byte offset and the strobes are ignored, and bits 31 to 24 of a sample word are ignored by the interface description"
 
+# Scan added after synthesis
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops, chains and lockup latches are added by the layout flow, so the netlists are compared in functional mode with both scan controls low"
+
 # Crossings
 [[crossing]]
 scheme = "reset"
