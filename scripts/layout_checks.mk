@@ -24,7 +24,7 @@ CLOCK_CHECK = python3 scripts/clock_tree_check.py --def $(DEF) --lef $(TECH_LEF)
     --lib slow $(SLOW_LIBS) --lib typ $(TYP_LIBS) --lib fast $(FAST_LIBS) $(CLOCK_PARASITICS) \
     --tool '$(LAYOUT_CHECK_RUN)' --jobs $(LAYOUT_CHECK_JOBS)
 
-.PHONY: clock_tree_check clock_slew_check hold_buffers tm2_spacing outline_check layout_checks layout_check_cases
+.PHONY: clock_tree_check clock_slew_check hold_buffers tm2_spacing outline_check layout_checks layout_check_cases unit_report
 
 # Clock insertion and skew in every mode and corner
 clock_tree_check:
@@ -59,3 +59,18 @@ CASE_DEF ?= $(BUILD)/dplace/lapidary_fxap.def
 layout_check_cases:
 	python3 tests/cases/layout/layout_cases.py --out $(LAYOUT_CHECKS)/cases --platform $(PLATFORM_DIR) \
 	    --tool '$(LAYOUT_CHECK_RUN)' --python $(KLAYOUT_PYTHON) --def $(CASE_DEF) --netlist $(NETLIST)
+
+# Placement, wiring and setup slack by unit
+# UNIT_LAYOUT is a final stage folder with the DEF, the database and the slow reading's SPEF.
+UNIT_LAYOUT ?= $(BUILD)/final
+UNIT_SDC ?= constraints/func.sdc
+UNIT_REPORT ?= $(LAYOUT_CHECKS)/units
+unit_report:
+	mkdir -p $(UNIT_REPORT)
+	UNIT_ODB=$(UNIT_LAYOUT)/lapidary_fxap.odb UNIT_SPEF=$(UNIT_LAYOUT)/lapidary_fxap_slow.spef UNIT_SDC=$(UNIT_SDC) \
+	    UNIT_TIMING=$(UNIT_REPORT)/endpoints.tsv STAGE_CORNERS=slow \
+	    $(LAYOUT_CHECK_RUN) flow/unit_timing.tcl > $(UNIT_REPORT)/unit_timing.log 2>&1 \
+	    || { tail -20 $(UNIT_REPORT)/unit_timing.log; exit 1; }
+	grep '^unit_timing:' $(UNIT_REPORT)/unit_timing.log
+	python3 flow/unit_report.py --def $(UNIT_LAYOUT)/lapidary_fxap.def --lef $(CELL_LEF) $(MACRO_LEFS) \
+	    --timing $(UNIT_REPORT)/endpoints.tsv --out $(UNIT_REPORT)/units.rpt
