@@ -1,6 +1,8 @@
 """Placement, wiring and slack by unit of a routed layout."""
 
 import argparse
+import fnmatch
+import os
 import re
 import sys
 from collections import defaultdict
@@ -252,6 +254,36 @@ def region_capacity(dbu, rows, row_height, blockages, macros, core, regions, sit
     return capacity
 
 
+def planned_region(name, plan, slots, history):
+    for region, patterns in plan:
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+            return region
+    match = re.match(r"^(.*?[^0-9x])([0-9]+)([^0-9x]|$)", name)
+    if name.startswith("u_memory_banks.") and match:
+        bank = int(match.group(2))
+        if bank == history:
+            return "west strip"
+        if bank in slots:
+            return f"band {(slots[bank] + 1) // 2}"
+    return None
+
+
+def read_plan():
+    plan = []
+    for region, variable in (("band 1", "BAND1_UNITS"), ("band 2", "BAND2_UNITS"), ("band 3", "BAND3_UNITS"),
+                             ("west strip", "WEST_UNITS"), ("east strip", "EAST_UNITS")):
+        if not os.environ.get(variable):
+            fail(f"{variable} is not set (the band table's units, from flow/config.mk)")
+        plan.append((region, os.environ[variable].split()))
+    if not os.environ.get("MACRO_SLOTS") or not os.environ.get("HISTORY_BANK"):
+        fail("MACRO_SLOTS or HISTORY_BANK is not set (flow/config.mk)")
+    slots = {}
+    for slot in os.environ["MACRO_SLOTS"].split():
+        bank, place = slot.split(":")
+        slots[int(bank)] = int(place[1:])
+    return plan, slots, int(os.environ["HISTORY_BANK"])
+
+
 class Union:
     def __init__(self, size):
         self.parent = list(range(size))
@@ -277,6 +309,7 @@ def main():
     parser.add_argument("--site", type=float, default=0.48)
     args = parser.parse_args()
 
+    plan, slots, history = read_plan()
     sizes, blocks = read_lefs(args.lef)
     progress(f"{len(sizes)} cell and macro sizes from {len(args.lef)} LEF files")
     dbu, die, rows, blockages, components, nets = read_def(args.def_path)
@@ -297,6 +330,7 @@ def main():
                                  "box": [float("inf"), float("inf"), float("-inf"), float("-inf")],
                                  "regions": defaultdict(float)})
     region_used = defaultdict(float)
+    region_planned = defaultdict(float)
     for name, (master, x, y, orient) in components.items():
         if master not in sizes:
             fail(f"no LEF size for {master} ({name})")
@@ -327,6 +361,9 @@ def main():
         box[0], box[1] = min(box[0], x), min(box[1], y)
         box[2], box[3] = max(box[2], x + width * dbu), max(box[3], y + height * dbu)
         if master not in blocks:
+            planned = planned_region(name, plan, slots, history) if owner else None
+            if planned:
+                region_planned[planned] += area
             region = region_of(centre_x, centre_y, regions)
             record["regions"][region] += area
             region_used[region] += area
@@ -464,12 +501,16 @@ def main():
                f"west half below x = {middle / dbu:.2f}")
     out.append("")
     out.append("Regions")
-    out.append(f"{'region':12s} {'free um2':>10s} {'cells um2':>10s} {'density':>8s}  boxes (um)")
+    out.append("(planned: the band table's units and the bank wrappers facing the band, own cells only)")
+    out.append(f"{'region':12s} {'free um2':>10s} {'cells um2':>10s} {'density':>8s} {'planned um2':>11s} "
+               f"{'load':>7s}  boxes (um)")
     for name in REGIONS:
         boxes = " ".join(f"({x1 / dbu:.0f},{y1 / dbu:.0f})-({x2 / dbu:.0f},{y2 / dbu:.0f})"
                          for x1, y1, x2, y2 in regions.get(name, []))
         density = region_used[name] / capacity[name] if capacity[name] > 0 else 0.0
-        out.append(f"{name:12s} {capacity[name]:10.0f} {region_used[name]:10.0f} {100 * density:7.1f}%  {boxes}")
+        load = region_planned[name] / capacity[name] if capacity[name] > 0 else 0.0
+        out.append(f"{name:12s} {capacity[name]:10.0f} {region_used[name]:10.0f} {100 * density:7.1f}% "
+                   f"{region_planned[name]:11.0f} {100 * load:6.1f}%  {boxes}")
     out.append("")
     out.append("Cells by unit (area fractions by region of the cell centres)")
     header = f"{'unit':36s} {'cells':>7s} {'area um2':>9s} {'centroid um':>13s} {'bounding box um':>23s} {'west':>5s}"

@@ -24,7 +24,7 @@ CLOCK_CHECK = python3 scripts/clock_tree_check.py --def $(DEF) --lef $(TECH_LEF)
     --lib slow $(SLOW_LIBS) --lib typ $(TYP_LIBS) --lib fast $(FAST_LIBS) $(CLOCK_PARASITICS) \
     --tool '$(LAYOUT_CHECK_RUN)' --jobs $(LAYOUT_CHECK_JOBS)
 
-.PHONY: clock_tree_check clock_slew_check hold_buffers tm2_spacing outline_check layout_checks layout_check_cases unit_report
+.PHONY: clock_tree_check clock_slew_check hold_buffers tm2_spacing outline_check layout_checks layout_check_cases unit_report unit_report_case
 
 # Clock insertion and skew in every mode and corner
 clock_tree_check:
@@ -74,3 +74,12 @@ unit_report:
 	grep '^unit_timing:' $(UNIT_REPORT)/unit_timing.log
 	python3 flow/unit_report.py --def $(UNIT_LAYOUT)/lapidary_fxap.def --lef $(CELL_LEF) $(MACRO_LEFS) \
 	    --timing $(UNIT_REPORT)/endpoints.tsv --out $(UNIT_REPORT)/units.rpt
+
+# See the unit report stop on a DEF without components
+unit_report_case:
+	mkdir -p $(UNIT_REPORT)/case
+	sed '/^COMPONENTS /,/^END COMPONENTS/d' $(UNIT_LAYOUT)/lapidary_fxap.def > $(UNIT_REPORT)/case/no_components.def
+	python3 flow/unit_report.py --def $(UNIT_REPORT)/case/no_components.def --lef $(CELL_LEF) $(MACRO_LEFS) \
+	    --timing $(UNIT_REPORT)/endpoints.tsv --out $(UNIT_REPORT)/case/units.rpt > $(UNIT_REPORT)/case/report.log 2>&1; \
+	    status=$$?; cat $(UNIT_REPORT)/case/report.log; rm $(UNIT_REPORT)/case/no_components.def; \
+	    test $$status -ne 0 && grep -q 'FAIL .*no COMPONENTS section' $(UNIT_REPORT)/case/report.log
