@@ -495,6 +495,46 @@ clock-gate branch to another. The chains start at ``scan_in[i]`` and end at
 the AND with ``scan_mode`` in front of ``scan_out[i]``, which the RTL already
 contains.
 
+Scan does not reach everything. In capture, ``scan_mode`` holds A_MEN and
+A_BIST_MEN low and ``scan_enable`` holds the test enable of every clock gate
+low, so each macro's clock gate sees 0 on both inputs and the 38 SRAM clock
+pins (A_CLK and A_BIST_CLK of the 19 macros) get no clock. The read-data
+registers behind A_DOUT still capture, but they take whatever the macro
+last drove, which no pattern sets, so a pattern set must treat them as
+unknown. The logic that scan leaves out, and what tests it instead:
+
+=======================================  ==================================  =======================================
+Logic                                    Why scan misses it                  Tested by
+=======================================  ==================================  =======================================
+The 19 macros                            No clock in capture                 MBIST march over the BIST port
+Functional inputs after the wrapper      The pins feed only the macro,       MBIST functional-port test (design
+registers (A_MEN, A_WEN, A_REN, A_ADDR,  which is held off                   review finding R17)
+A_DIN, A_BM) and their hold cells
+BIST inputs after the MBIST registers    As above                            MBIST march
+A_DOUT into the read-data registers      The macro drives stale data         Every read of the march and of the
+                                                                             port test, through the comparators
+Enable logic of the macro clock gates    ``scan_mode`` forces it to 0        MBIST, for an enable stuck at 0,
+                                                                             since every access needs the gate open
+Test enable of the macro clock gates     No register lies behind these       Nothing (see below)
+                                         gates
+TAP and the MBIST control register       Its 74 flops on tap_tck are not     TAP runs of the testbench; in
+(tap_tck)                                scan flops                          production the TAP access itself
+Crossings between tck and clk            The tck side is not scanned         TAP runs of the testbench, which start
+                                                                             MBIST and read its pass flags
+Release path of the rst_n synchronizer   ``scan_mode`` selects rst_n         Testbench resets and the gate-level
+                                                                             four-state reset check
+AND gates before ``scan_out``            ``scan_mode`` is 1 throughout       Gate-level scan shift check: shift
+                                                                             through every chain, and ``scan_out``
+                                                                             low with ``scan_mode`` low
+=======================================  ==================================  =======================================
+
+A test enable of the read-data or axi_clk gates that is stuck at 0 stops
+the flops behind the gate from shifting, which the scan shift check sees.
+Stuck at 1, only capture patterns can see it. The test enables of the 19
+macro clock gates are not tested at all, and neither is a macro gate's
+enable stuck at 1. Either fault only clocks a macro whose enables are low,
+so no test of the block sees it.
+
 Floorplan
 ---------
 
@@ -547,6 +587,88 @@ A lane is about 26,000 um2, so 16 lanes fill most of band 2, and the lanes
 continue into the channels where the band runs short. The first estimate is
 150 um for band 1, 330 um for band 2 and 240 um for band 3. The floorplan
 script prints each band's density.
+
+Units as placed
+~~~~~~~~~~~~~~~
+
+The band table is the plan, but the units are not fenced, and the placer
+does not follow it. On the routed layout of run ``r4_route``
+(``make unit_report``) the Gram and solve unit fills the west halves of
+bands 2 and 3 and most of the west strip, and the lane array the east halves,
+the east strip and the channels. The shares below are of each unit's own
+cells, without the buffers of the flow, by the position of the cell's centre.
+
+==================  ========  ======  ======  ======  =====  =====  ========  =========
+Unit                Area      Band 1  Band 2  Band 3  West   East   Channels  West half
+                    (mm2)                             strip  strip
+==================  ========  ======  ======  ======  =====  =====  ========  =========
+Lane array          0.699     6%      31%     29%     0%     21%    14%       0%
+Gram and solve      0.642     0%      29%     24%     38%    3%     6%        90%
+Bank wrappers       0.257     32%     30%     30%     3%     0%     5%        51%
+Sample input        0.101     25%     1%      0%      69%    0%     5%        100%
+Sequencer           0.092     13%     66%     6%      0%     0%     15%       69%
+Crossbar            0.040     21%     43%     36%     0%     0%     0%        54%
+AXI slave           0.029     0%      0%      49%     0%     0%     51%       100%
+MBIST               0.026     32%     0%      0%      0%     0%     68%       100%
+Anti-noise output   0.007     0%      5%      0%      0%     95%    0%        0%
+TAP                 0.006     47%     0%      0%      0%     0%     53%       100%
+==================  ========  ======  ======  ======  =====  =====  ========  =========
+
+The placement stands, for three reasons.
+
+First, bands 2 and 3 cannot hold the units that the table gives them. The
+bands were sized from the synthesized areas, while the strips and channels
+kept the widths set above, so 41% of the free rows lie outside the bands.
+At routed size the units of band 2 (lanes, crossbar, sequencer and the
+wrappers facing it) need 108% of its free rows and those of band 3 need 104%,
+before any buffer of the flow is counted, while band 1 would be 39% full and
+the strips and channels would hold little but buffers:
+
+============  ==========  ===========  ============  ==================
+Region        Free rows   Table's      Load from     Density as placed,
+              (mm2)       units (mm2)  the table     all cells
+============  ==========  ===========  ============  ==================
+Band 1        0.294       0.114        39%           78%
+Band 2        0.845       0.913        108%          78%
+Band 3        0.723       0.752        104%          78%
+West strip    0.552       0.112        20%           68%
+East strip    0.334       0.007        2%            59%
+Channels      0.405       0            0%            60%
+============  ==========  ===========  ============  ==================
+
+Holding only those units at the 78% that the bands reach now would make
+band 2 at least 139 um and band 3 at least 102 um taller, which adds about
+12% to the die.
+
+Second, the wire between the lanes and the Gram unit is short. Of the
+11,134 mm of routed signal and clock wire, 6,254 mm lies inside single units
+(lane array 2,538 mm, Gram and solve 1,989 mm) and 3,750 mm runs between
+units. Most of the latter is the memory buses, which follow the macros:
+1,780 mm from the MBIST controller to the bank wrappers and 893 mm from the
+crossbar to the wrappers. Between the Gram unit and the lanes there are only
+33 mm on 411 nets, and between the Gram unit and the sample input 69 mm on
+1,024 nets, which the west placement keeps short.
+
+Third, every unit meets setup at the slow corner with the func constraints
+and the slow reading of the routed layout:
+
+==================  =============  ======================  =====================
+Unit                Worst setup    Start of that path      Worst from another
+                    slack (ns)                             unit (ns)
+==================  =============  ======================  =====================
+Lane array          0.137          Sequencer               0.137
+Gram and solve      0.173          Gram and solve          0.324 (sequencer)
+Bank wrappers       0.208          Sequencer               0.208
+Sample input        0.309          Input ports             0.309
+Crossbar            0.694          Crossbar                1.215 (input ports)
+Anti-noise output   0.898          Input ports             0.898
+Sequencer           0.921          Input ports             0.921
+==================  =============  ======================  =====================
+
+The worst path of the block runs from the sequencer into a lane and meets
+with 0.137 ns. A fence was not tried, so its effect on that path is not
+measured. Should the lanes need more margin, that path is the one to look
+at, not the split between the lanes and the Gram unit.
 
 Pins
 ~~~~
