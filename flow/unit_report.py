@@ -182,8 +182,10 @@ def read_def(path):
 
 
 def find_regions(dbu, rows, components, sizes, blocks):
-    row_height = min(b[1] - a[1] for a, b in zip(sorted(rows, key=lambda r: r[1]), sorted(rows, key=lambda r: r[1])[1:])
-                     if b[1] > a[1])
+    heights = sorted({r[1] for r in rows})
+    if len(heights) < 2:
+        fail("fewer than two rows")
+    row_height = min(b - a for a, b in zip(heights, heights[1:]))
     core = (min(r[0] for r in rows), min(r[1] for r in rows),
             max(r[0] + r[2] * r[3] for r in rows), max(r[1] for r in rows) + row_height)
     macros = []
