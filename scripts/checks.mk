@@ -44,3 +44,5 @@ gate_faults:
 	$(call gate_fault,swap-scan,scan_shift,$(SCAN_SHIFT_ARGS),^FAIL: chain [0-9]+: scan_out\[[0-9]+\] repeats scan_in)
 	$(call gate_fault,drop-lockup,scan_shift,$(SCAN_SHIFT_ARGS),^FAIL: chain [0-9]+ flop [0-9]+: no lockup latch)
 	$(call gate_fault,tie-reset,reset_xcheck,$(RESET_XCHECK_ARGS),^FAIL: tap_tdo unknown)
+	$(call gate_fault,tie-pass,mbist_tap_gate,,^FAIL: MBIST_STATUS after the clean test:.*banks \[7\] differ)
+	$(call gate_fault,cut-inject,mbist_tap_gate,,^FAIL: MBIST_STATUS after the test with FAIL_INJECT:.*PASS banks 18..0 1{19})

@@ -102,15 +102,33 @@ def tie_reset(netlist, lines, port):
     return f"RESET_B of {register}, which drives {port}, moved from {old.strip()} to {ties[0]}"
 
 
+def register_instance(netlist, register):
+    """The flop that synthesis made of a named RTL register."""
+    found = [name for name, cell in netlist.cell_of.items()
+             if gn.FLOP_CELLS.match(cell) and (name == register or name.startswith(register + "$"))]
+    if len(found) != 1:
+        raise gn.NetlistError(f"{len(found)} flops hold register {register}, expected one")
+    return found[0]
+
+
+def tie_data(netlist, lines, register):
+    """Tie the data input of a register low."""
+    instance = register_instance(netlist, register)
+    old = reconnect(lines, netlist, instance, "D", "1'b0")
+    return f"D of {instance} cut from {old.strip()} and tied low"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["cut-scan", "swap-scan", "drop-lockup", "tie-reset"])
+    parser.add_argument("fault", choices=["cut-scan", "swap-scan", "drop-lockup", "tie-reset", "tie-pass",
+                                          "cut-inject"])
     parser.add_argument("netlist", help="good netlist")
     parser.add_argument("output", help="faulty copy, written outside the repository")
     parser.add_argument("--chain", type=int, default=3, help="chain for the scan faults")
     # The AXI output registers are also cleared through their data inputs during reset, so a tied
     # reset pin there leaves no unknown; the TAP's TDO register has no such path.
     parser.add_argument("--port", default="tap_tdo", help="output port for tie-reset")
+    parser.add_argument("--bank", type=int, default=7, help="memory bank whose pass flag tie-pass ties low")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT"))
     args = parser.parse_args()
 
@@ -123,8 +141,13 @@ def main():
         change = swap_scan(netlist, lines, args.chain)
     elif args.fault == "drop-lockup":
         change = drop_lockup(netlist, lines, args.chain)
-    else:
+    elif args.fault == "tie-reset":
         change = tie_reset(netlist, lines, args.port)
+    elif args.fault == "tie-pass":
+        change = tie_data(netlist, lines, f"u_mbist_ctrl.pass[{args.bank}]")
+    else:
+        # The first flop of the FAIL_INJECT synchronizer, so the comparators never invert
+        change = tie_data(netlist, lines, "u_mbist_ctrl.u_fail_sync.first")
     os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
     with open(args.output, "w") as handle:
         handle.write(f"// Faulty copy made by tests/cases/netlist_faults.py: {change}\n")
