@@ -112,7 +112,7 @@ include tools/equiv.mk
 # The constraints set no clock-path slew limit, so the slew check only reports.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 OWN_CHECKS := check outline_check clock_tree_check clock_slew_check hold_buffers tm2_spacing \
-              scan_shift reset_xcheck equiv
+              scan_shift reset_xcheck mbist_tap_gate equiv
 signoff: $(call db,final)
 	status=0; \
 	$(SIGNOFF) run signoff/lapidary_fxap.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
@@ -145,6 +145,7 @@ ci:
 	$(call ci_step,$(MAKE) equiv_bad)
 	$(call ci_step,$(MAKE) scan_shift)
 	$(call ci_step,$(MAKE) reset_xcheck)
+	$(call ci_step,$(MAKE) mbist_tap_gate)
 	$(call ci_step,$(MAKE) gate_faults)
 
 clean:
