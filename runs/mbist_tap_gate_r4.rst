@@ -42,8 +42,8 @@ Simulation                             8.3 s
 ``make mbist_tap_gate``                9.5 s wall, 543 MB peak
 =====================================  ==============================
 
-The first run of the check, with the simulator's build, took 12.8 s of
-simulation. The RTL testbench's ``mbist`` test, run on the same commit with
+The first run of the check took 12.8 s of simulation and the later ones
+8.3 to 8.4 s, for reasons that were not looked into. The RTL testbench's ``mbist`` test, run on the same commit with
 the kit's cell and SRAM models, reports ``FIGURE mbist_cycles 10367`` for
 the clean test under the same definition. The 19 cycles between the two lie
 within one poll, and the two benches start tck at different offsets
