@@ -10,7 +10,7 @@ GATE_WORK = $(BUILD)/gate
 SCAN_SHIFT_ARGS = --chains $(SCAN_CHAINS) --spread $(CHAIN_SPREAD) --unscanned-clock tap_tck
 RESET_XCHECK_ARGS = --control scan_out
 
-.PHONY: scan_shift reset_xcheck gate_faults
+.PHONY: scan_shift reset_xcheck mbist_tap_gate gate_faults
 
 scan_shift:
 	GATE_SIM='$(GATE_SIM)' python3 scripts/scan_shift.py $(GATE_NETLIST) --work $(GATE_WORK)/scan_shift \
@@ -19,6 +19,9 @@ scan_shift:
 reset_xcheck:
 	GATE_SIM='$(GATE_SIM)' python3 scripts/reset_xcheck.py $(GATE_NETLIST) --work $(GATE_WORK)/reset_xcheck \
 	    $(RESET_XCHECK_ARGS)
+
+mbist_tap_gate:
+	GATE_SIM='$(GATE_SIM)' python3 scripts/mbist_tap_gate.py $(GATE_NETLIST) --work $(GATE_WORK)/mbist_tap_gate
 
 # Run each check on faulty copies of the netlist
 # A check passes here only if it exits with 1 and names the fault. Exit code 2 means that it could
@@ -41,3 +44,5 @@ gate_faults:
 	$(call gate_fault,swap-scan,scan_shift,$(SCAN_SHIFT_ARGS),^FAIL: chain [0-9]+: scan_out\[[0-9]+\] repeats scan_in)
 	$(call gate_fault,drop-lockup,scan_shift,$(SCAN_SHIFT_ARGS),^FAIL: chain [0-9]+ flop [0-9]+: no lockup latch)
 	$(call gate_fault,tie-reset,reset_xcheck,$(RESET_XCHECK_ARGS),^FAIL: tap_tdo unknown)
+	$(call gate_fault,tie-pass,mbist_tap_gate,,^FAIL: MBIST_STATUS after the clean test:.*banks \[7\] differ)
+	$(call gate_fault,cut-inject,mbist_tap_gate,,^FAIL: MBIST_STATUS after the test with FAIL_INJECT:.*PASS banks 18..0 1{19})
