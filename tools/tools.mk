@@ -21,3 +21,6 @@ SIGNOFF_CORES ?= 6
 
 # Hooks for steps that use the place-and-route tool's own commands
 export HOOK_DIR := tools/hooks
+
+# The place-and-route tool's stamp line in the files it writes, which the views leave out
+WRITER_STAMP := generated-by:
