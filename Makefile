@@ -107,6 +107,9 @@ include scripts/checks.mk
 include scripts/layout_checks.mk
 include tools/equiv.mk
 
+# Hand-off views of the routed block
+include flow/views.mk
+
 # Whole sign-off of the routed layout, then the project's own checks
 # Every check runs, and the target fails at the end if any of them failed.
 # The constraints set no clock-path slew limit, so the slew check only reports.

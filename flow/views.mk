@@ -1,0 +1,130 @@
+# Hand-off views of the routed block
+
+# The views read the final stage's files through its DEF, GDS and netlists, which have no rule of
+# their own, and never through the database's rule, so that make views cannot rebuild the layout.
+FINAL_DIR = $(BUILD)/final
+VIEWS_DIR = $(BUILD)/../views
+VIEWS_WORK = $(BUILD)/views
+VIEW_MODES = func mbist shift capture
+VIEW_CORNERS = slow typ fast
+COMMITTED_VIEWS = views
+VIEW_RUN = INPUT_DB=$(FINAL_DIR)/lapidary_fxap.odb VIEW_DIR=$(VIEWS_DIR) STAGE_DIR=$(VIEWS_WORK) $(PNR_RUN)
+
+SPEF_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lapidary_fxap_$(corner).spef)
+SDC_VIEWS = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/lapidary_fxap_$(mode).sdc)
+LIBERTY_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lapidary_fxap_$(corner).lib)
+SDC_CHECKS = $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/check_$(mode).ok)
+COPIED_VIEWS = $(addprefix $(VIEWS_DIR)/,lapidary_fxap.gds lapidary_fxap.v lapidary_fxap_pg.v)
+
+.PHONY: views views_faults
+
+views: $(COPIED_VIEWS) $(VIEWS_DIR)/lapidary_fxap.lef $(SPEF_VIEWS) $(SDC_VIEWS) $(SDC_CHECKS) $(LIBERTY_VIEWS) \
+       $(VIEWS_DIR)/lapidary_fxap.def
+	@echo "views: copying the LEF, Liberty and SDC views into $(COMMITTED_VIEWS)/"
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $(VIEWS_DIR)/lapidary_fxap.lef $(LIBERTY_VIEWS) $(SDC_VIEWS) $(COMMITTED_VIEWS)/
+	@echo "views: done in $(VIEWS_DIR)"
+
+$(VIEWS_DIR) $(VIEWS_WORK):
+	mkdir -p $@
+
+# Copy the merged GDS and the netlists
+$(COPIED_VIEWS): $(VIEWS_DIR)/%: $(FINAL_DIR)/% | $(VIEWS_DIR)
+	@echo "views: copying $<"
+	cp $< $@
+
+# Write the abstract, then check it against the outline and the sign-off's supply taps
+$(VIEWS_DIR)/lapidary_fxap.lef: $(FINAL_DIR)/lapidary_fxap.def flow/views_lef.tcl scripts/views.py \
+                                signoff/lapidary_fxap.toml | $(VIEWS_DIR) $(VIEWS_WORK)
+	@echo "views: writing the LEF abstract"
+	VIEW_LEF=$(VIEWS_WORK)/abstract.lef $(VIEW_RUN) flow/views_lef.tcl > $(VIEWS_WORK)/lef.log 2>&1 \
+	    || (tail -20 $(VIEWS_WORK)/lef.log; exit 1)
+	python3 scripts/views.py --drop "$(WRITER_STAMP)" lef $(VIEWS_WORK)/abstract.lef $@ \
+	    --settings signoff/lapidary_fxap.toml
+
+# Extract the three corners in one session
+$(SPEF_VIEWS) &: $(FINAL_DIR)/lapidary_fxap.def flow/views_spef.tcl flow/libraries.tcl flow/scale_rules.py \
+                 | $(VIEWS_DIR) $(VIEWS_WORK)
+	@echo "views: extracting at $(VIEW_CORNERS)"
+	STAGE_CORNERS=slow $(VIEW_RUN) flow/views_spef.tcl > $(VIEWS_WORK)/spef.log 2>&1 \
+	    || (tail -20 $(VIEWS_WORK)/spef.log; exit 1)
+	grep '^views_spef:' $(VIEWS_WORK)/spef.log
+	python3 scripts/views.py spef $(SPEF_VIEWS)
+
+# Resolve each mode's constraints on the final layout
+$(VIEWS_DIR)/lapidary_fxap_%.sdc: constraints/%.sdc constraints/lapidary_fxap.sdc flow/views_sdc.tcl \
+                                  $(VIEWS_DIR)/lapidary_fxap_slow.spef $(VIEWS_DIR)/lapidary_fxap_fast.spef
+	@echo "views: resolving constraints/$*.sdc"
+	VIEW_MODE=$* VIEW_SDC=$@ STAGE_CORNERS="slow fast" $(VIEW_RUN) flow/views_sdc.tcl \
+	    > $(VIEWS_WORK)/sdc_$*.log 2>&1 || (tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1)
+	grep '^views_sdc:' $(VIEWS_WORK)/sdc_$*.log
+
+# Read each mode's view and its source on the final netlist, at the slow and the fast corner
+# Both must leave the timer the same constraint warnings.
+$(VIEWS_WORK)/check_%.ok: $(VIEWS_DIR)/lapidary_fxap_%.sdc $(FINAL_DIR)/lapidary_fxap.v flow/views_check_sdc.tcl \
+                          scripts/views.py
+	@echo "views: checking the $* view against constraints/$*.sdc"
+	rm -f $@
+	for corner in slow fast; do \
+	    for sdc in constraints/$*.sdc $<; do \
+	        report=$(VIEWS_WORK)/check_$*_$${corner}_$$(basename $$sdc .sdc).rpt; \
+	        STAGE_CORNERS=$$corner CHECK_SDC=$$sdc CHECK_REPORT=$$report VIEW_NETLIST=$(FINAL_DIR)/lapidary_fxap.v \
+	            $(VIEW_RUN) flow/views_check_sdc.tcl > $$report.log 2>&1 || { tail -20 $$report.log; exit 1; }; \
+	    done; \
+	    python3 scripts/views.py compare $(VIEWS_WORK)/check_$*_$${corner}_$*.rpt \
+	        $(VIEWS_WORK)/check_$*_$${corner}_lapidary_fxap_$*.rpt --view-name "$* at $$corner" || exit 1; \
+	done
+	touch $@
+
+# Write each corner's timing model in a session of its own, from the functional view
+# With several corners loaded, the fast model would take the slow clock-to-output. The model's
+# SDC has no set_driving_cell, which would count the driver into every arc.
+$(VIEWS_WORK)/model.sdc: $(VIEWS_DIR)/lapidary_fxap_func.sdc scripts/views.py
+	python3 scripts/views.py model-sdc $< $@
+
+$(VIEWS_DIR)/lapidary_fxap_%.lib: $(VIEWS_DIR)/lapidary_fxap_%.spef $(VIEWS_WORK)/model.sdc flow/views_liberty.tcl \
+                                  scripts/views.py
+	@echo "views: writing the $* timing model"
+	STAGE_CORNERS=$* VIEW_SDC=$(VIEWS_WORK)/model.sdc VIEW_LIBERTY=$(VIEWS_WORK)/model_$*.lib \
+	    $(VIEW_RUN) flow/views_liberty.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 \
+	    || (tail -20 $(VIEWS_WORK)/liberty_$*.log; exit 1)
+	grep '^views_liberty:' $(VIEWS_WORK)/liberty_$*.log
+	python3 scripts/views.py --drop "$(WRITER_STAMP)" liberty $(VIEWS_WORK)/model_$*.lib $@ --corner $*
+
+# Trace the scan chains and add them to a copy of the DEF
+$(VIEWS_DIR)/lapidary_fxap.def $(VIEWS_DIR)/lapidary_fxap_scan_chains.txt &: $(FINAL_DIR)/lapidary_fxap.v \
+        $(FINAL_DIR)/lapidary_fxap.def scripts/scan_chains.py scripts/scan_shift.py scripts/gate_netlist.py | $(VIEWS_DIR)
+	@echo "views: tracing the scan chains"
+	python3 scripts/scan_chains.py $(FINAL_DIR)/lapidary_fxap.v --chains $(SCAN_CHAINS) \
+	    --table $(VIEWS_DIR)/lapidary_fxap_scan_chains.txt \
+	    --def-in $(FINAL_DIR)/lapidary_fxap.def --def-out $(VIEWS_DIR)/lapidary_fxap.def
+
+# Run the views' checks on faulty copies
+# Each check must exit with 1 and name the fault; exit code 2 means that it could not run.
+FAULT_WORK = $(VIEWS_WORK)/faults
+define view_fault
+	@$(1) > $(FAULT_WORK)/$(2).log 2>&1; status=$$?; \
+	grep -E '^(FAIL|error)' $(FAULT_WORK)/$(2).log | head -3; \
+	if [ $$status -eq 1 ] && grep -qE '$(3)' $(FAULT_WORK)/$(2).log; then \
+	    echo "views_faults: $(2) fails as it should"; \
+	else \
+	    echo "views_faults: $(2) exited with $$status, without the expected failure"; exit 1; \
+	fi
+endef
+
+views_faults: $(VIEWS_DIR)/lapidary_fxap.lef $(VIEWS_WORK)/check_func.ok
+	mkdir -p $(FAULT_WORK)
+	python3 tests/cases/netlist_faults.py cut-scan $(FINAL_DIR)/lapidary_fxap.v $(FAULT_WORK)/cut_scan.v
+	$(call view_fault,python3 scripts/scan_chains.py $(FAULT_WORK)/cut_scan.v --chains $(SCAN_CHAINS) \
+	    --table $(FAULT_WORK)/cut_scan.txt,cut_scan,^FAIL: chain [0-9]+ is cut after)
+	python3 tests/cases/view_faults.py top-metal2 $(VIEWS_WORK)/abstract.lef $(FAULT_WORK)/top_metal2.lef
+	$(call view_fault,python3 scripts/views.py lef $(FAULT_WORK)/top_metal2.lef $(FAULT_WORK)/top_metal2_out.lef \
+	    --settings signoff/lapidary_fxap.toml,top_metal2,^FAIL: .*TopMetal2)
+	python3 tests/cases/view_faults.py move-supply $(VIEWS_WORK)/abstract.lef $(FAULT_WORK)/move_supply.lef
+	$(call view_fault,python3 scripts/views.py lef $(FAULT_WORK)/move_supply.lef $(FAULT_WORK)/move_supply_out.lef \
+	    --settings signoff/lapidary_fxap.toml,move_supply,^FAIL: VDD pins at)
+	python3 tests/cases/view_faults.py drop-output-delay $(VIEWS_DIR)/lapidary_fxap_func.sdc $(FAULT_WORK)/func.sdc
+	STAGE_CORNERS=fast CHECK_SDC=$(FAULT_WORK)/func.sdc CHECK_REPORT=$(FAULT_WORK)/check_func.rpt \
+	    VIEW_NETLIST=$(FINAL_DIR)/lapidary_fxap.v $(VIEW_RUN) flow/views_check_sdc.tcl > $(FAULT_WORK)/check_func.log 2>&1
+	$(call view_fault,python3 scripts/views.py compare $(VIEWS_WORK)/check_func_fast_func.rpt \
+	    $(FAULT_WORK)/check_func.rpt --view-name "faulty func",drop_output_delay,^FAIL: faulty func: .*output)

@@ -1,0 +1,408 @@
+"""Finish and check the hand-off views of the routed block."""
+
+import argparse
+import re
+import sys
+import tomllib
+
+STAMP = None
+
+
+class ViewError(Exception):
+    pass
+
+
+def read_body(path):
+    """A written view without the writer's own stamp line."""
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    return [line for line in lines if not (STAMP and STAMP.match(line))]
+
+
+# LEF abstract
+def parse_lef(lines):
+    """Size, pins with their layer and rectangles, and obstructions by layer."""
+    size = None
+    pins = {}
+    obstructions = {}
+    pin = None
+    in_obs = False
+    layer = None
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "SIZE":
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            pin = words[1]
+            pins[pin] = {"use": None, "shapes": []}
+        elif words[0] == "END" and pin is not None and words[1:] == [pin]:
+            pin = None
+        elif words[0] == "USE" and pin is not None:
+            pins[pin]["use"] = words[1]
+        elif words[0] == "OBS":
+            in_obs = True
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT":
+            if len(words) != 6 or words[-1] != ";":
+                raise ViewError(f"LEF line {number}: unparsed rectangle: {line.strip()}")
+            box = tuple(float(word) for word in words[1:5])
+            if in_obs:
+                obstructions.setdefault(layer, []).append(box)
+            elif pin is not None:
+                pins[pin]["shapes"].append((layer, box))
+            else:
+                raise ViewError(f"LEF line {number}: rectangle outside a pin or OBS")
+        elif words[0] == "END" and in_obs and len(words) == 1:
+            in_obs = False
+    if size is None:
+        raise ViewError("the LEF has no SIZE")
+    return size, pins, obstructions
+
+
+def subtract(box, hole):
+    """Pieces of a rectangle outside another one."""
+    x1, y1, x2, y2 = box
+    h1, h2, h3, h4 = hole
+    if h1 >= x2 or h3 <= x1 or h2 >= y2 or h4 <= y1:
+        return [box]
+    pieces = []
+    if h2 > y1:
+        pieces.append((x1, y1, x2, h2))
+    if h4 < y2:
+        pieces.append((x1, h4, x2, y2))
+    low, high = max(y1, h2), min(y2, h4)
+    if h1 > x1:
+        pieces.append((x1, low, h1, high))
+    if h3 < x2:
+        pieces.append((h3, low, x2, high))
+    return pieces
+
+
+def carve_supply_pins(lines, pins):
+    """Take the supply pins out of the obstruction on their own layer, so that the top can land on them."""
+    holes = {}
+    for name, pin in pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            for layer, box in pin["shapes"]:
+                holes.setdefault(layer, []).append(box)
+    out = []
+    in_obs = False
+    layer = None
+    carved = 0
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["OBS"]:
+            in_obs = True
+        elif words == ["END"] and in_obs:
+            in_obs = False
+        elif in_obs and words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif in_obs and words[:1] == ["RECT"] and layer in holes:
+            pieces = [tuple(float(word) for word in words[1:5])]
+            for hole in holes[layer]:
+                pieces = [piece for part in pieces for piece in subtract(part, hole)]
+            if len(pieces) != 1 or pieces[0] != tuple(float(word) for word in words[1:5]):
+                carved += 1
+            indent = line[:len(line) - len(line.lstrip())]
+            out.extend(f"{indent}RECT  {' '.join(f'{value:g}' for value in piece)} ;" for piece in pieces)
+            continue
+        out.append(line)
+    return out, carved
+
+
+def edge_of(box, size):
+    x1, y1, x2, y2 = box
+    width, height = size
+    sides = [name for name, touch in (("west", x1 <= 0), ("east", x2 >= width), ("south", y1 <= 0),
+                                      ("north", y2 >= height)) if touch]
+    return sides[0] if len(sides) == 1 else None
+
+
+def check_lef(size, pins, obstructions, settings):
+    """The abstract's rules: signal pins on an edge, supply pins at the taps, obstructions where drawn."""
+    faults = []
+    summary = {}
+    for name, pin in sorted(pins.items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if len(pin["shapes"]) != 1:
+            faults.append(f"signal pin {name} has {len(pin['shapes'])} shapes")
+            continue
+        layer, box = pin["shapes"][0]
+        edge = edge_of(box, size)
+        if edge is None:
+            faults.append(f"signal pin {name} is not on one edge of the outline")
+            continue
+        key = (edge, layer)
+        summary[key] = summary.get(key, 0) + 1
+
+    # Supply pins at the sign-off's taps
+    sources = settings.get("power", {}).get("sources", {})
+    if set(sources) != {"VDD", "VSS"}:
+        faults.append("the sign-off settings name no VDD and VSS taps")
+    for net, taps in sources.items():
+        shapes = pins.get(net, {"shapes": []})["shapes"]
+        centres = sorted((layer, round((box[0] + box[2]) / 2, 3), round((box[1] + box[3]) / 2, 3))
+                         for layer, box in shapes)
+        wanted = sorted((layer, round(x, 3), round(y, 3)) for layer, x, y in taps)
+        if centres != wanted:
+            faults.append(f"{net} pins at {centres}, but the taps are at {wanted}")
+
+    # Obstructions
+    layers = set(obstructions)
+    wanted = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
+    if layers != wanted:
+        faults.append(f"obstructions on {sorted(layers)}, not on {sorted(wanted)}")
+    on_top = [name for name, pin in pins.items() for layer, _ in pin["shapes"] if layer == "TopMetal2"]
+    if on_top or "TopMetal2" in layers:
+        faults.append("the abstract draws on TopMetal2")
+    return faults, summary
+
+
+def finish_lef(args):
+    lines = read_body(args.input)
+    size, pins, obstructions = parse_lef(lines)
+    lines, carved = carve_supply_pins(lines, pins)
+    size, pins, obstructions = parse_lef(lines)
+    with open(args.settings, "rb") as handle:
+        settings = tomllib.load(handle)
+    faults, summary = check_lef(size, pins, obstructions, settings)
+    for fault in faults:
+        print(f"FAIL: {fault}", flush=True)
+    if faults:
+        raise ViewError(f"{len(faults)} faults in the abstract")
+
+    # Report
+    signals = sum(summary.values())
+    print(f"views_lef: outline {size[0]:g} x {size[1]:g} um, {signals} signal pins", flush=True)
+    for (edge, layer), count in sorted(summary.items()):
+        print(f"views_lef: {edge} edge, {layer}: {count} pins", flush=True)
+    for name in ("VDD", "VSS"):
+        print(f"views_lef: {name}: {len(pins[name]['shapes'])} pins on "
+              f"{', '.join(sorted({layer for layer, _ in pins[name]['shapes']}))}", flush=True)
+    counts = ", ".join(f"{layer} {len(boxes)}" for layer, boxes in sorted(obstructions.items()))
+    print(f"views_lef: obstruction rectangles: {counts}; {carved} cut round the supply pins", flush=True)
+    write(args.output, ["# Generated by make views (flow/views_lef.tcl, scripts/views.py) from the final layout"]
+          + lines)
+
+
+# Liberty
+def liberty_summary(text):
+    """Pins, arcs by related pin and type, and the range of each type's first table entry."""
+    pins = re.findall(r'^\s*pin\("([^"]+)"\)', text, re.M)
+    arcs = {}
+    ranges = {}
+    for block in re.finditer(r'timing\(\)\s*\{(.*?)\n\s*\}\n\s*\}', text, re.S):
+        body = block.group(1)
+        related = re.search(r'related_pin\s*:\s*"([^"]+)"', body)
+        kind = re.search(r"timing_type\s*:\s*(\w+)", body)
+        key = (related.group(1) if related else "-", kind.group(1) if kind else "combinational")
+        arcs[key] = arcs.get(key, 0) + 1
+        for table in re.finditer(r'(cell_rise|cell_fall|rise_constraint|fall_constraint)\s*\([^)]*\)\s*\{\s*'
+                                 r'values\s*\(\s*"([^",]+)', body):
+            value = float(table.group(2))
+            low, high = ranges.get(key, (value, value))
+            ranges[key] = (min(low, value), max(high, value))
+    return pins, arcs, ranges
+
+
+def finish_liberty(args):
+    lines = read_body(args.input)
+    text = "\n".join(lines)
+    if not re.search(r"^library\s*\(", text, re.M):
+        raise ViewError(f"{args.input} holds no library")
+    pins, arcs, ranges = liberty_summary(text)
+    if not arcs:
+        raise ViewError(f"{args.input} holds no timing arcs")
+    strangers = sorted({related for related, _ in arcs} - {"clk", "tap_tck", "-"})
+    if strangers:
+        raise ViewError(f"arcs refer to {strangers}, not only to clk and tap_tck")
+    print(f"views_liberty: {len(pins)} pins, {sum(arcs.values())} arcs", flush=True)
+    for (related, kind), count in sorted(arcs.items()):
+        span = ranges.get((related, kind))
+        values = f", {span[0]:.3f} to {span[1]:.3f} ns at the least slew and load" if span else ""
+        print(f"views_liberty: {count} {kind} arcs of {related}{values}", flush=True)
+    write(args.output, [f"/* Generated by make views (flow/views_liberty.tcl, scripts/views.py) at the {args.corner} "
+                        "corner from the final layout */"] + lines)
+
+
+# Constraints for the timing model
+def model_sdc(args):
+    """Copy an SDC without its set_driving_cell commands, which would count into every arc."""
+    out = []
+    skipping = False
+    dropped = 0
+    with open(args.input) as handle:
+        for line in handle.read().split("\n"):
+            if line.startswith("set_driving_cell"):
+                skipping = True
+                dropped += 1
+            if not skipping:
+                out.append(line)
+            elif not line.endswith("\\"):
+                skipping = False
+    if not dropped:
+        raise ViewError(f"{args.input} has no set_driving_cell to drop")
+    write(args.output, out)
+    print(f"views_sdc: {dropped} set_driving_cell commands dropped for the timing model", flush=True)
+
+
+# Parasitics
+def spef_totals(args):
+    for path in args.input:
+        nets = 0
+        total = 0.0
+        unit = None
+        with open(path) as handle:
+            for line in handle:
+                if line.startswith("*C_UNIT"):
+                    words = line.split()
+                    unit = (float(words[1]), words[2])
+                elif line.startswith("*D_NET"):
+                    words = line.split()
+                    if len(words) != 3:
+                        raise ViewError(f"{path}: unparsed line: {line.strip()}")
+                    nets += 1
+                    total += float(words[2])
+        if not nets or unit is None:
+            raise ViewError(f"{path} has no nets or no capacitance unit")
+        print(f"views_spef: {path}: {nets} nets, {total * unit[0]:.1f} {unit[1]} in all", flush=True)
+
+
+# Constraint checks
+# The view's port delays stand for the source's reference-pin delays at the corner where each binds:
+# setup at slow, hold at fast. There its worst port slacks must agree within this margin, in ns.
+PORT_SLACK_MARGIN = 0.02
+BINDING = {"slow": ("setup_in", "setup_out"), "fast": ("hold_in", "hold_out")}
+
+
+def port_slacks(summary):
+    for line in summary:
+        match = re.match(r"views_check: port slack at (\w+): (.*)$", line)
+        if match:
+            pairs = [item.split() for item in match.group(2).split(", ")]
+            return match.group(1), {name: None if value == "none" else float(value) for name, value in pairs}
+    raise ViewError("no port slack line")
+
+
+def warning_sections(lines):
+    """The timer's warnings as {text without the count: (count, items)}."""
+    sections = {}
+    current = None
+    for line in lines:
+        if line.startswith("Warning:"):
+            match = re.match(r"Warning: There (?:is|are) (\d+) (.*)$", line)
+            if not match:
+                raise ViewError(f"unparsed warning: {line}")
+            # Singular and plural read alike
+            current = " ".join(word.rstrip("s") for word in match.group(2).rstrip(".").split())
+            sections[current] = (int(match.group(1)), [])
+        elif line.startswith(" ") and current is not None:
+            sections[current][1].append(line.strip())
+        else:
+            raise ViewError(f"unparsed line: {line}")
+    return sections
+
+
+def compare_checks(args):
+    """The view must leave the timer's constraint warnings as the source does.
+
+    An input that no cell reads is an unconstrained endpoint to the timer only while its input
+    delay has a reference pin; the view's delays have none, so such inputs may drop out of that list.
+    """
+    reports = []
+    for path in (args.source, args.view):
+        with open(path) as handle:
+            lines = [line.rstrip() for line in handle if line.strip()]
+        summary = [line for line in lines if line.startswith("views_check:")]
+        if not any("WNS" in line for line in summary):
+            raise ViewError(f"{path} has no summary line of the check session")
+        for line in summary:
+            if "WNS" in line:
+                print(f"{line} ({path})", flush=True)
+        unread = {line.split()[-1] for line in summary if line.startswith("views_check: unread input")}
+        reports.append((warning_sections([line for line in lines if not line.startswith("views_check:")]), unread,
+                        port_slacks(summary)))
+    (source, unread, (corner, source_slacks)), (view, _, (view_corner, view_slacks)) = reports
+    faults = []
+    if corner != view_corner:
+        faults.append(f"the source was timed at {corner} and the view at {view_corner}")
+    for name in BINDING.get(corner, ()):
+        if source_slacks[name] is None or view_slacks[name] is None:
+            faults.append(f"no {name} port path at {corner}")
+            continue
+        gap = view_slacks[name] - source_slacks[name]
+        print(f"views_check: {args.view_name}: worst {name} port slack {source_slacks[name]:.3f} ns with the source, "
+              f"{view_slacks[name]:.3f} with the view", flush=True)
+        if abs(gap) > PORT_SLACK_MARGIN:
+            faults.append(f"worst {name} port slack differs by {gap:.3f} ns, more than {PORT_SLACK_MARGIN}")
+    tolerated = 0
+    for key in sorted(set(source) | set(view)):
+        count, items = source.get(key, (0, []))
+        view_count, view_items = view.get(key, (0, []))
+        dropped = [item for item in items if item not in view_items]
+        added = [item for item in view_items if item not in items]
+        if key.startswith("unconstrained endpoint"):
+            tolerated += len([item for item in dropped if item in unread])
+            dropped = [item for item in dropped if item not in unread]
+        if dropped or added or count - view_count != len(items) - len(view_items):
+            faults.append(f"{key}: {count} with the source, {view_count} with the view"
+                          + (f", only with the source: {', '.join(dropped[:5])}" if dropped else "")
+                          + (f", only with the view: {', '.join(added[:5])}" if added else ""))
+    for fault in faults:
+        print(f"FAIL: {args.view_name}: {fault}", flush=True)
+    if faults:
+        raise ViewError(f"{args.view_name}: the constraint checks differ")
+    counts = ", ".join(f"{count} {key}" for key, (count, _) in sorted(source.items()))
+    print(f"views_check: {args.view_name}: the source gives {counts or 'no warnings'}; the view the same"
+          + (f", less {tolerated} unread inputs" if tolerated else ""), flush=True)
+
+
+def write(path, lines):
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines).rstrip("\n") + "\n")
+
+
+def main():
+    global STAMP
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--drop", help="start of the comment with which the writer stamps its files")
+    commands = parser.add_subparsers(dest="command", required=True)
+    lef = commands.add_parser("lef")
+    lef.add_argument("input")
+    lef.add_argument("output")
+    lef.add_argument("--settings", required=True, help="sign-off settings with the supply taps")
+    lef.set_defaults(run=finish_lef)
+    liberty = commands.add_parser("liberty")
+    liberty.add_argument("input")
+    liberty.add_argument("output")
+    liberty.add_argument("--corner", required=True)
+    liberty.set_defaults(run=finish_liberty)
+    sdc = commands.add_parser("model-sdc")
+    sdc.add_argument("input")
+    sdc.add_argument("output")
+    sdc.set_defaults(run=model_sdc)
+    spef = commands.add_parser("spef")
+    spef.add_argument("input", nargs="+")
+    spef.set_defaults(run=spef_totals)
+    compare = commands.add_parser("compare")
+    compare.add_argument("source")
+    compare.add_argument("view")
+    compare.add_argument("--view-name", required=True)
+    compare.set_defaults(run=compare_checks)
+    args = parser.parse_args()
+    if args.drop:
+        STAMP = re.compile(r"^\s*(#|/\*)\s*" + re.escape(args.drop))
+    try:
+        args.run(args)
+    except (ViewError, OSError, ValueError) as error:
+        print(f"error: {error}", flush=True)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
