@@ -52,6 +52,19 @@ from = ["u_mbist_ctrl.pass"]
 to = ["u_tap_ctrl.pass_copy"]
 reason = "the pass flags settle before DONE rises, and the TAP copies them only on its synchronized DONE"
 
+# Hand-off views, written by make views from the final layout
+[[rebuilt]]
+committed = "views/lapidary_fxap.lef"
+built = "build/views/lapidary_fxap.lef"
+
+[[rebuilt]]
+committed = "views/lapidary_fxap_*.lib"
+built = "build/views/lapidary_fxap_*.lib"
+
+[[rebuilt]]
+committed = "views/lapidary_fxap_*.sdc"
+built = "build/views/lapidary_fxap_*.sdc"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
