@@ -24,3 +24,7 @@ export HOOK_DIR := tools/hooks
 
 # The place-and-route tool's stamp line in the files it writes, which the views leave out
 WRITER_STAMP := generated-by:
+
+# Extraction of the views, with the sign-off's extractor
+EXTRACT := openroad
+EXTRACT_RUN = $(EXTRACT) -exit -no_init -threads $(PNR_THREADS)
