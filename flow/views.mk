@@ -19,7 +19,7 @@ COPIED_VIEWS = $(addprefix $(VIEWS_DIR)/,lapidary_fxap.gds lapidary_fxap.v lapid
 .PHONY: views views_faults
 
 views: $(COPIED_VIEWS) $(VIEWS_DIR)/lapidary_fxap.lef $(SPEF_VIEWS) $(SDC_VIEWS) $(SDC_CHECKS) $(LIBERTY_VIEWS) \
-       $(VIEWS_DIR)/lapidary_fxap.def
+       $(VIEWS_DIR)/lapidary_fxap.def $(VIEWS_WORK)/axi_phase.ok
 	@echo "views: copying the LEF, Liberty and SDC views into $(COMMITTED_VIEWS)/"
 	mkdir -p $(COMMITTED_VIEWS)
 	cp $(VIEWS_DIR)/lapidary_fxap.lef $(LIBERTY_VIEWS) $(SDC_VIEWS) $(COMMITTED_VIEWS)/
@@ -42,14 +42,20 @@ $(VIEWS_DIR)/lapidary_fxap.lef: $(FINAL_DIR)/lapidary_fxap.def flow/views_lef.tc
 	python3 scripts/views.py --drop "$(WRITER_STAMP)" lef $(VIEWS_WORK)/abstract.lef $@ \
 	    --settings signoff/lapidary_fxap.toml
 
-# Extract the three corners in one session
-$(SPEF_VIEWS) &: $(FINAL_DIR)/lapidary_fxap.def flow/views_spef.tcl flow/libraries.tcl flow/scale_rules.py \
-                 | $(VIEWS_DIR) $(VIEWS_WORK)
-	@echo "views: extracting at $(VIEW_CORNERS)"
-	STAGE_CORNERS=slow $(VIEW_RUN) flow/views_spef.tcl > $(VIEWS_WORK)/spef.log 2>&1 \
+# Extract once as the sign-off does, and scale the capacitance unit for slow and fast
+SPEF_SCALE_slow = $(SLOW_CAP_SCALE)
+SPEF_SCALE_typ = 1
+SPEF_SCALE_fast = $(FAST_CAP_SCALE)
+
+$(VIEWS_WORK)/nominal.spef: $(FINAL_DIR)/lapidary_fxap.def flow/views_spef.tcl | $(VIEWS_WORK)
+	@echo "views: extracting the routed layout"
+	VIEW_DEF=$< VIEW_SPEF=$@ $(EXTRACT_RUN) flow/views_spef.tcl > $(VIEWS_WORK)/spef.log 2>&1 \
 	    || (tail -20 $(VIEWS_WORK)/spef.log; exit 1)
 	grep '^views_spef:' $(VIEWS_WORK)/spef.log
-	python3 scripts/views.py spef $(SPEF_VIEWS)
+
+$(VIEWS_DIR)/lapidary_fxap_%.spef: $(VIEWS_WORK)/nominal.spef scripts/views.py | $(VIEWS_DIR)
+	python3 scripts/views.py scale-spef $< $@ --factor $(SPEF_SCALE_$*)
+	python3 scripts/views.py spef $@
 
 # Resolve each mode's constraints on the final layout
 $(VIEWS_DIR)/lapidary_fxap_%.sdc: constraints/%.sdc constraints/lapidary_fxap.sdc flow/views_sdc.tcl \
@@ -98,6 +104,32 @@ $(VIEWS_DIR)/lapidary_fxap.def $(VIEWS_DIR)/lapidary_fxap_scan_chains.txt &: $(F
 	python3 scripts/scan_chains.py $(FINAL_DIR)/lapidary_fxap.v --chains $(SCAN_CHAINS) \
 	    --table $(VIEWS_DIR)/lapidary_fxap_scan_chains.txt \
 	    --def-in $(FINAL_DIR)/lapidary_fxap.def --def-out $(VIEWS_DIR)/lapidary_fxap.def
+
+# Confirm the clk edge on which the AXI ports are timed
+# The timing models refer the AXI ports to clk, so the hand-off names the edge: axi_clk must rise
+# exactly on the clk edges that end a cycle with clock_phase high. A clock_phase that stays high for
+# two cycles must break that.
+AXI_PHASE_WORK = $(VIEWS_WORK)/axi_phase
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+AXI_PHASE_SIM = $(subst {top},axi_phase_tb,$(subst {files},files.f,$(GATE_SIM)))
+
+$(VIEWS_WORK)/axi_phase.ok: tb/gate/axi_phase_tb.sv rtl/clock_reset.sv rtl/clock_gate.sv | $(VIEWS_WORK)
+	@echo "views: simulating clock_reset for the AXI clock edge"
+	rm -f $@
+	mkdir -p $(AXI_PHASE_WORK)
+	printf '%s\n' $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
+	    $(abspath rtl/clock_gate.sv rtl/clock_reset.sv tb/gate/axi_phase_tb.sv) > $(AXI_PHASE_WORK)/files.f
+	cd $(AXI_PHASE_WORK) && $(AXI_PHASE_SIM) > run.log 2>&1 || (tail -20 run.log; exit 1)
+	grep '^axi_phase_tb:' $(AXI_PHASE_WORK)/run.log
+	grep -q '^axi_phase_tb: PASS' $(AXI_PHASE_WORK)/run.log
+	cd $(AXI_PHASE_WORK) && $(AXI_PHASE_SIM) +held_phase > held.log 2>&1; status=$$?; \
+	    if [ $$status -eq 1 ] && grep -q 'axi_phase_tb: FAIL' held.log; then \
+	        echo "views: the harness refuses a clock_phase held high, as it should"; \
+	    else \
+	        echo "views: the harness exited with $$status on a clock_phase held high, without the expected failure"; \
+	        exit 1; \
+	    fi
+	touch $@
 
 # Run the views' checks on faulty copies
 # Each check must exit with 1 and name the fault; exit code 2 means that it could not run.

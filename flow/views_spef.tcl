@@ -1,16 +1,21 @@
-# Parasitics at the three corners
+# Parasitics of the routed block
 
-source flow/libraries.tcl
-read_db $::env(INPUT_DB)
-
-# Extract as the sign-off does
-# prepare_readings sets the cut resistances and writes the scaled rules; typical reads the kit's own.
-prepare_readings
-set ::reading_rules(typ) $::env(RCX_RULES)
-foreach corner {slow typ fast} {
-    set spef $::env(VIEW_DIR)/lapidary_fxap_$corner.spef
-    puts "views_spef: extracting $corner with [file tail $::reading_rules($corner)]"
-    extract_parasitics -ext_model_file $::reading_rules($corner)
-    write_spef $spef
-    puts "views_spef: wrote $spef"
+foreach lef [list $::env(TECH_LEF) $::env(CELL_LEF) {*}$::env(MACRO_LEFS)] {
+    read_lef $lef
 }
+read_def $::env(VIEW_DEF)
+
+# Give the cut layers the technology LEF's resistances, which the database does not take from it
+foreach {layer ohms} $::env(CUT_RESISTANCE) {
+    set found [[ord::get_db_tech] findLayer $layer]
+    if {$found eq "NULL"} {
+        error "no cut layer $layer"
+    }
+    $found setResistance $ohms
+}
+
+# Extract with the kit's nominal rules
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(VIEW_SPEF)
+puts "views_spef: wrote $::env(VIEW_SPEF)"

@@ -251,6 +251,25 @@ def model_sdc(args):
 
 
 # Parasitics
+def scale_spef(args):
+    """Copy a SPEF with its capacitance unit scaled, as the sign-off reads a corner."""
+    scaled = False
+    with open(args.input) as source, open(args.output, "w") as target:
+        for number, line in enumerate(source, 1):
+            if line.startswith("*C_UNIT"):
+                words = line.split()
+                if len(words) != 3:
+                    raise ViewError(f"{args.input} line {number}: unparsed unit: {line.strip()}")
+                line = f"*C_UNIT {float(words[1]) * args.factor:g} {words[2]}\n"
+                scaled = True
+            elif not scaled and line.startswith("*NAME_MAP"):
+                break
+            target.write(line)
+    if not scaled:
+        raise ViewError(f"{args.input} has no *C_UNIT line in its header")
+    print(f"views_spef: {args.output}: capacitance unit scaled by {args.factor:g}", flush=True)
+
+
 def spef_totals(args):
     for path in args.input:
         nets = 0
@@ -385,6 +404,11 @@ def main():
     sdc.add_argument("input")
     sdc.add_argument("output")
     sdc.set_defaults(run=model_sdc)
+    scale = commands.add_parser("scale-spef")
+    scale.add_argument("input")
+    scale.add_argument("output")
+    scale.add_argument("--factor", type=float, required=True)
+    scale.set_defaults(run=scale_spef)
     spef = commands.add_parser("spef")
     spef.add_argument("input", nargs="+")
     spef.set_defaults(run=spef_totals)
