@@ -9,3 +9,4 @@ r2_route,2026-12-24,34d34a4,final,8,132168,2280710,0.080,0.000,0.050,0,0,build/f
 r3_route,2026-12-24,fbfe1bf,final,8,131947,2262642,0.210,0.000,0.081,0,0,build/flow; flow repairs against mbist; setup at slow from final extraction and hold from the routed ECO at slow and fast; 61.8% of the area beside the macros
 r4_route,2026-12-24,6196e02,final,8,132157,2265714,0.137,0.000,0.044,0,0,build/flow; setup on the slow reading (1.12 x C with the LEF cut resistances) and hold on the fast reading (0.88 x C); sign-off slack check on this layout +0.210 / +0.032 ns (run r4_slack); 61.9% of the area beside the macros
 r4_signoff,2026-12-24,6c6db2d,final,8,132157,2265714,,,,0,0,build/flow rebuilt from 6c6db2d (same figures as r4_route); whole sign-off run stopped unfinished: 16 checks passed including slack (84 of 84) and electrical; no verdict (runs/signoff_r4.rst)
+views_r4,2026-12-25,f1a6297,views,8,,,0.209,,0.032,,,build/flow/final copied from the layout of record (figures of r4_route); make views in 308 s; setup at slow and hold at fast in func from the timing-model sessions on the sign-off-equivalent extraction; runs/views_r4.rst
