@@ -1,7 +1,7 @@
 # Hand-off views of the routed block
 
-# The views read the final stage's files through its DEF, GDS and netlists, which have no rule of
-# their own, and never through the database's rule, so that make views cannot rebuild the layout.
+# Each rule depends on the final stage's DEF, GDS or netlists, which have no rule of their own, and
+# never on its database, whose rule would rebuild the layout. The stage writes them all together.
 FINAL_DIR = $(BUILD)/final
 VIEWS_DIR = $(BUILD)/../views
 VIEWS_WORK = $(BUILD)/views
