@@ -137,7 +137,11 @@ module axi_slave #(
     logic [15:0] write_word;
     logic [15:0] read_word;
     logic        write_start;
+    logic        write_taken;
     logic        write_busy;
+    logic        read_held;
+    logic        read_turn;
+    logic        read_turn_set;
     logic        read_start;
 
     logic [23:0] regularization_x;
@@ -167,7 +171,7 @@ module axi_slave #(
             w_data      <= '0;
         end else begin
             write_ready <= !write_ready && write_offered && !write_full && !axi_bvalid &&
-                           write_state == WRITE_IDLE;
+                           write_state == WRITE_IDLE && !read_turn && !read_turn_set;
             if (write_ready && write_offered) begin
                 write_full <= 1'b1;
                 aw_addr    <= axi_awaddr;
@@ -180,18 +184,37 @@ module axi_slave #(
         end
     end
 
-    // Accept a read address outside reset
+    // Accept a read address outside reset, one read at a time
     // The synchronized reset rises on an axi_clk edge, so arready is high
     // before the first edge after the release.
-    assign axi_arready = rst_n && !ar_full;
+    assign axi_arready = rst_n && !ar_full && !axi_rvalid;
 
     // Start a write once address and data are both held
     assign write_start = write_full && !axi_bvalid && write_state == WRITE_IDLE &&
                          !(write_word == ADDR_MODEL_DATA_HI && model_write_ack);
 
+    // Give a held read its turn once the write ahead of it is answered
+    // A write offered with the read address goes first unless axi_bvalid is
+    // high, so a one-cycle collision still returns the new value. Every later
+    // write waits for the read data handshake, which keeps the write
+    // responses during one read to at most one.
+    assign write_taken   = write_ready || write_full || write_state != WRITE_IDLE;
+    assign read_held     = ar_full || axi_rvalid;
+    assign read_turn_set = !write_taken &&
+                           (read_held || (axi_arvalid && axi_arready && !(write_offered && !axi_bvalid)));
+
+    always_ff @(posedge axi_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_turn <= 1'b0;
+        end else if (axi_rvalid && axi_rready) begin
+            read_turn <= 1'b0;
+        end else if (read_turn_set) begin
+            read_turn <= 1'b1;
+        end
+    end
+
     // Count an offered write as busy, so a read met in the same cycle waits for it
-    assign write_busy = write_ready || write_full || write_state != WRITE_IDLE ||
-                        (write_offered && !axi_bvalid);
+    assign write_busy = write_taken || (write_offered && !axi_bvalid && !read_turn);
 
     // Write the registers
     always_ff @(posedge axi_clk or negedge rst_n) begin
