@@ -86,6 +86,10 @@ The AXI clock is the SoC's own, 64.512 MHz. Registers are 32 bits at byte
 addresses, and address bits 1 and 0 are ignored. Unlisted bits read 0 and
 ignore writes. An unmapped address answers SLVERR, with read data 0.
 
+The slave holds one read and one write at a time. axi_arready stays low from
+the read address handshake until the read data has been taken. axi_awready
+and axi_wready rise together for one cycle once both valids are high.
+
 ========  ==================  ======  ==========  ===========================================================
 Address   Name                Access  Reset       Function
 ========  ==================  ======  ==========  ===========================================================
@@ -141,7 +145,9 @@ Reading the memories
 
 A MEM_DATA_LO read is answered when no control sample is being processed
 and neither the clear nor MBIST is running. axi_rvalid stays low until then,
-up to one control sample. The Gram bank (18) is an exception: it holds its
+up to one control sample. Writes offered after the read address wait for
+the read data too, so a write can also be held for up to one control
+sample. The Gram bank (18) is an exception: it holds its
 final values for the control sample once the solve has ended, so a read of
 it is also answered during the update phase. Issue the Gram reads right
 after channel 13 to compare every entry with a model while the update runs,
@@ -154,12 +160,20 @@ Same-resource rules
 Requests that meet                                   Outcome
 ===================================================  ====================================================
 AXI read and write of one register in one cycle      The write is taken first and the read returns the
-                                                     new value.
+                                                     new value. If axi_bvalid is high in that cycle,
+                                                     the read goes first and returns the old value.
 Write address and write data                         Taken together, once both are valid.
+AXI read while writes keep being offered             At most one write response, for any register, is
+                                                     given between the read address and read data
+                                                     handshakes. It answers the write already taken,
+                                                     or else one offered with the read address. Writes
+                                                     offered later wait for the read data.
 AXI model write while the filtered-x reads the       The write waits until the phase ends.
 model bank
 MEM_DATA_LO read during a control sample             The read waits until the sample has been processed,
-                                                     or for the Gram bank until the update phase.
+                                                     or for the Gram bank until the update phase. Once
+                                                     the memory is free, at most one write response
+                                                     comes before the read data.
 Stream words during rst_n, the clear or MBIST        Not accepted; they wait.
 MBIST request during a control sample                Granted after that sample's update. No new sample is
                                                      started in between.
@@ -194,5 +208,17 @@ To test the memories, load MBIST_CTRL with START set, then poll MBIST_STATUS
 until DONE is 1. Clear START before the next test. The status copy is taken
 when the test ends and kept until tap_trst_n or the next rise of START.
 With FAIL_INJECT set, every PASS bit must stay 0.
+
+If rst_n is asserted during a test, A_BIST_EN and the other inputs of every
+macro go to their reset values at once, without the park cycles that
+surround a normal change of port. The clock gate in front of each macro
+holds its enable while clk is high, so a macro clock pulse is not cut short,
+but its inputs can change within it. The access under way in that cycle can
+therefore be corrupted, and the word it addressed, or word 0, where both
+address buses go, can be left with any value. This is harmless because the
+memory clear after the release writes zero to every word of all 19 banks,
+the model bank included, and MODELS_VALID reads 0 from rst_n until you set
+it after the clear. Every weight reads as 0 and the output stays silent
+until you load the models again.
 
 Data registers shift least significant bit first, from tap_tdi to tap_tdo.
