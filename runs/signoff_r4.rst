@@ -69,7 +69,10 @@ of each mode and corner::
     clock: capture  slow      17158        38     2.937    2.656  0.281  ok
     clock: passed, 12 sessions
 
-mbist and shift read as func. Insertion at the slow corner is 0.23 ns
+mbist and shift give exactly the figures of func. Each session reads its own
+mode's constraints, but no cell on the clk paths depends on the mode: the
+paths pass only buffers and clock gates, and both clock pins of a macro hang
+on its one gate. Insertion at the slow corner is 0.23 ns
 longer on the sign-off's extraction than on the nominal one (2.708 ns), and
 leaves 0.063 ns to the limit of 3.0 ns. The worst sink is a lockup latch of
 chain 15. The 38 sinks without a clock in capture are the A_CLK and

@@ -54,7 +54,7 @@ def find_spef(folder, corner):
 def run_session(args, mode, sdc, corner, libs, spef):
     out = os.path.join(args.out, f"{mode}_{corner}")
     os.makedirs(out, exist_ok=True)
-    for name in ("sinks.tsv", "tree.tsv", "limits.tsv"):
+    for name in ("sinks.tsv", "tree.tsv", "limits.tsv", "mode.tsv"):
         if os.path.exists(os.path.join(out, name)):
             os.remove(os.path.join(out, name))
     env = dict(os.environ)
@@ -109,6 +109,24 @@ def read_tree(path):
         except ValueError:
             raise CheckError(f"{path}:{number}: unparsed slew in {line.strip()!r}")
     return pins
+
+
+def read_mode(path):
+    """The mode that a session timed, its clocks and its case analysis."""
+    fields = {}
+    for number, line in enumerate(open(path), 1):
+        parts = line.rstrip("\n").split("\t")
+        if len(parts) != 2 or parts[0] not in ("mode", "clocks", "case_0", "case_1"):
+            raise CheckError(f"{path}:{number}: unparsed line {line.strip()!r}")
+        fields[parts[0]] = parts[1]
+    if len(fields) != 4 or not fields["case_0"].isdigit() or not fields["case_1"].isdigit():
+        raise CheckError(f"{path}: incomplete mode summary")
+    return fields
+
+
+def constraint_lines(path):
+    """The constraints as the timer wrote them, without comments, which name the corner."""
+    return [line for line in open(path) if not line.startswith("#")]
 
 
 def read_limits(path, clock):
@@ -191,6 +209,37 @@ def main():
             except CheckError as error:
                 print(f"clock: FAIL {error}", flush=True)
                 failures.append(str(error).splitlines()[0])
+
+    # Confirm that every session timed its own mode
+    # Two modes with the same constraints would report the same figures under two names.
+    timed_as = {}
+    for mode, sdc in modes:
+        for corner, _ in corners:
+            if (mode, corner) not in results:
+                continue
+            out = results[(mode, corner)][0]
+            try:
+                summary = read_mode(os.path.join(out, "mode.tsv"))
+                lines = constraint_lines(os.path.join(out, "constraints.sdc"))
+            except (CheckError, OSError) as error:
+                print(f"clock: FAIL {error}", flush=True)
+                failures.append(f"{mode} {corner} mode")
+                del results[(mode, corner)]
+                continue
+            if summary["mode"] != mode:
+                print(f"clock: FAIL {mode} {corner}: {sdc} timed mode {summary['mode']}", flush=True)
+                failures.append(f"{mode} {corner} mode")
+                del results[(mode, corner)]
+                continue
+            if corner == corners[0][0]:
+                print(f"clock: mode {mode} from {sdc}: clocks {summary['clocks']}, case analysis on "
+                      f"{summary['case_0']} pins at 0 and {summary['case_1']} at 1", flush=True)
+            for other, other_lines in timed_as.get(corner, []):
+                if other_lines == lines:
+                    print(f"clock: FAIL {mode} {corner}: the timer holds the same constraints as in {other}",
+                          flush=True)
+                    failures.append(f"{mode} {corner} same as {other}")
+            timed_as.setdefault(corner, []).append((mode, lines))
 
     # Judge insertion and skew
     if "insertion" in checks:

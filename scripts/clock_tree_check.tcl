@@ -30,6 +30,8 @@ read_def $::env(CLOCK_CHECK_DEF)
 puts "clock_tree: read [llength [get_cells *]] instances"
 
 # Read the mode's constraints with the tree built
+# A mode's own file sets mode itself, and the shared file takes it from here. mode.tsv records
+# the mode that the session ends up in, and the driver compares it with the one asked for.
 set ::clock_tree_built 1
 set mode $::env(CLOCK_CHECK_MODE)
 read_sdc $::env(CLOCK_CHECK_SDC)
@@ -64,17 +66,26 @@ if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     error "clock_tree: no port $clock_name with a net"
 }
 
-# Write the slew limits as the timer holds them
+# Write the slew limits and the mode's clocks and case analysis as the timer holds them
 write_sdc $out/constraints.sdc
 set limits [open $out/limits.tsv w]
+set cases [dict create 0 0 1 0]
 set sdc [open $out/constraints.sdc]
 while {[gets $sdc line] >= 0} {
     if {[string match "set_max_transition*" $line]} {
         puts $limits $line
+    } elseif {[regexp {^set_case_analysis (0|1) } $line -> value]} {
+        dict incr cases $value
     }
 }
 close $sdc
 close $limits
+set summary [open $out/mode.tsv w]
+puts $summary "mode\t$mode"
+puts $summary "clocks\t[lsort [lmap clock [all_clocks] {get_name $clock}]]"
+puts $summary "case_0\t[dict get $cases 0]"
+puts $summary "case_1\t[dict get $cases 1]"
+close $summary
 
 # Keep only the values that the timer reached
 proc earliest {args} {

@@ -105,9 +105,11 @@ def clock_case(out, name, stages):
     return design, path
 
 
-def write_sdc(out, name, clock_slew=None):
+def write_sdc(out, name, clock_slew=None, mode=None):
     path = os.path.join(out, f"{name}.sdc")
     with open(path, "w") as handle:
+        if mode is not None:
+            handle.write(f"set mode {mode}\n")
         handle.write("create_clock -name clk -period 10.0 [get_ports clk]\n"
                      "if {[info exists ::clock_tree_built] && $::clock_tree_built} {\n"
                      "    set_propagated_clock [all_clocks]\n"
@@ -205,6 +207,7 @@ def main():
     sdc = write_sdc(args.out, "tiny")
     tight_sdc = write_sdc(args.out, "tiny_tight", 0.01)
     loose_sdc = write_sdc(args.out, "tiny_loose", 1.0)
+    other_sdc = write_sdc(args.out, "tiny_other", mode="other")
     late_design, late_def = clock_case(args.out, "clock_late", 8)
     short_design, short_def = clock_case(args.out, "clock_short", 1)
     full_spef = os.path.join(args.out, "clock_short_full.spef")
@@ -226,9 +229,11 @@ def main():
     # Commands of the checks
     tool = shlex.split(args.tool)
 
-    def clock(def_path, *extra, checks="insertion", constraints=sdc):
+    def clock(def_path, *extra, checks="insertion", constraints=sdc, modes=None):
+        modes = modes or {"tiny": constraints}
         return [sys.executable, os.path.join(scripts, "clock_tree_check.py"), "--def", def_path, "--lef", *lefs,
-                "--mode", f"tiny={constraints}", "--lib", "slow", *slow, "--checks", checks, "--tool", args.tool,
+                *[word for name, path in modes.items() for word in ("--mode", f"{name}={path}")],
+                "--lib", "slow", *slow, "--checks", checks, "--tool", args.tool,
                 "--out", os.path.join(args.out, "clock_" + os.path.basename(def_path)[:-4]), *extra]
 
     def hold(def_path):
@@ -258,6 +263,12 @@ def main():
          r"clock: FAILED 1: no clock slew limit in the constraints"),
         ("clock slew with no limit, as intended", clock(short_def, *estimate, "--no-slew-limit", checks="slew"), 0,
          r"clock: slew tiny +slow +worst .* no limit"),
+        ("clock constraints that set another mode", clock(short_def, *estimate, constraints=other_sdc), 1,
+         r"clock: FAIL tiny slow: .*tiny_other.sdc timed mode other"),
+        ("two modes with the same constraints", clock(short_def, *estimate, modes={"tiny": sdc, "copy": sdc}), 1,
+         r"clock: FAIL copy slow: the timer holds the same constraints as in tiny"),
+        ("two modes with their own constraints", clock(short_def, *estimate, modes={"tiny": sdc, "loose": loose_sdc}),
+         0, r"clock: passed, 2 sessions"),
         ("clock with a missing SPEF folder", clock(short_def, "--spef-dir", os.path.join(args.out, "none")), 1,
          r"clock: missing input"),
         ("clock with a missing DEF", clock(os.path.join(args.out, "none.def"), *estimate), 1, r"clock: missing input"),
