@@ -98,11 +98,6 @@ export MAX_WIRE_LENGTH = 1400
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_MAX_SKEW = 0.3
-export CTS_TRUNK_BUFFER = sg13g2_buf_16
-export CTS_TRUNK_STEP = 1000
-export CTS_TRUNK_LEVELS = 4
-export CTS_TRUNK_LAYERS = Metal4:Metal5
-export CTS_TRUNK_WIDTH = *2
 # Hold into the SRAMs needs margin at the fast corner
 export HOLD_MARGIN = 0.1
 # Buffer for an input port that the repairs joined to logic again
