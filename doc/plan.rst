@@ -561,17 +561,14 @@ Clock tree
 
 The farthest sink is about 4.6 mm from the southwest pin. With stock wires
 that alone is about 2.9 ns, so the upper half of the tree's levels is routed
-with a non-default rule and driven by ``sg13g2_buf_16``, to keep the
+with a wide non-default rule and driven by ``sg13g2_buf_16``, to keep the
 insertion delay under 3.0 ns and the skew under 0.6 ns over flip-flop, latch
-and macro clock pins. Each leaf drives at most eight sinks, the library's
-fanout limit. Clock gates are nodes of the tree, and the levels below each
-gate are balanced against the rest of the tree. The tree builder places the
-cells itself and builds the tree from pairs of ``sg13g2_inv_8`` and
-``sg13g2_inv_16`` and from ``sg13g2_buf_8`` and ``sg13g2_buf_16``, since an
-inverter stage is faster than a buffer stage and ``sg13g2_buf_4`` is too
-weak for the middle levels' wires. A hand-built trunk with an H-tree to the
-taps was tried and came out later than the builder's tree (run record Clock
-tree r5).
+and macro clock pins. Each leaf buffer drives at most eight sinks, the
+library's fanout limit. Clock gates are nodes of the tree, and the levels
+below each gate are balanced against the rest of the tree. The tree builder
+places the buffers itself. A hand-built trunk with an H-tree to the taps
+was tried and came out later than the builder's tree (run record Clock tree
+r5).
 
 Timing margins
 ~~~~~~~~~~~~~~

@@ -11,10 +11,8 @@ run_hook after_sdc
 
 # Build the trees
 # The library's fanout limit of 8 binds the leaves as well, and the skew bound keeps the builder
-# from spending skew on timing. The upper levels get the wide non-default rule. Inverter stages
-# are faster than buffer stages, and sg13g2_buf_4 on the middle levels cost 0.27 ns a stage, so
-# the tree takes pairs of inverters and the larger buffers only.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_8 sg13g2_buf_16} \
+# from spending skew on timing. The upper levels get the wide non-default rule.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -max_skew $::env(CTS_MAX_SKEW) -apply_ndr half
 detailed_placement
