@@ -9,3 +9,5 @@ r2_route,2026-12-24,34d34a4,final,8,132168,2280710,0.080,0.000,0.050,0,0,build/f
 r3_route,2026-12-24,fbfe1bf,final,8,131947,2262642,0.210,0.000,0.081,0,0,build/flow; flow repairs against mbist; setup at slow from final extraction and hold from the routed ECO at slow and fast; 61.8% of the area beside the macros
 r4_route,2026-12-24,6196e02,final,8,132157,2265714,0.137,0.000,0.044,0,0,build/flow; setup on the slow reading (1.12 x C with the LEF cut resistances) and hold on the fast reading (0.88 x C); sign-off slack check on this layout +0.210 / +0.032 ns (run r4_slack); 61.9% of the area beside the macros
 r4_signoff,2026-12-24,6c6db2d,final,8,132157,2265714,,,,0,0,build/flow rebuilt from 6c6db2d (same figures as r4_route); whole sign-off run stopped unfinished: 16 checks passed including slack (84 of 84) and electrical; no verdict (runs/signoff_r4.rst)
+r5_trunk,2026-12-25,9333190,cts,8,,,-0.170,-0.170,0.100,,,build/flow in the clock worktree; hand-built trunk and H-tree to 16 taps; insertion 3.247 ns at the clock tree stage against 2.830 for r4; taken out (run record Clock tree r5)
+r5_route,2026-12-25,b4a2136,final,8,131383,2274949,-0.798,-48.404,0.046,,2,build/flow in the clock worktree; tree of inverter pairs; clock insertion 2.397 ns and skew 0.491 ns at slow on the flow's SPEFs; 2 Metal2 markers and 1 antenna violation left; setup not closed so the flow keeps the r4 cells
