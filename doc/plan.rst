@@ -688,9 +688,9 @@ insertion delay under 3.0 ns and the skew under 0.6 ns over flip-flop, latch
 and macro clock pins. Each leaf buffer drives at most eight sinks, the
 library's fanout limit. Clock gates are nodes of the tree, and the levels
 below each gate are balanced against the rest of the tree. The tree builder
-places the buffers itself. A hand-built trunk was not needed, because the
-first routed layout measured 2.60 ns of insertion and 0.48 ns of skew at
-the slow corner.
+places the buffers itself. A hand-built trunk with an H-tree to the taps
+was tried and came out later than the builder's tree (run record Clock tree
+r5).
 
 Timing margins
 ~~~~~~~~~~~~~~
