@@ -1,10 +1,14 @@
 include = "signoff/lapidary_fxap.limits.toml"
 design = "design.json"
 
+# Layout folder; -D layout=... judges a layout built in another folder
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/lapidary_fxap.v"
-def = "build/flow/final/lapidary_fxap.def"
-gds = "build/flow/final/lapidary_fxap.gds"
+synth = "$layout/synth/lapidary_fxap.v"
+def = "$layout/final/lapidary_fxap.def"
+gds = "$layout/final/lapidary_fxap.gds"
 
 # The kit's extra rules run at a release only, as the sign-off does for a release over 10,000 cells
 [decks]
