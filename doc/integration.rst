@@ -1,0 +1,318 @@
+LAPIDARY-FXAP integration notes
+===============================
+
+LAPIDARY-FXAP is a filtered-x affine-projection road-noise controller,
+hardened flat in IHP SG13G2 at 129.024 MHz. It holds about 100,000 cells and
+19 SRAM macros, with full scan in 16 chains, memory BIST and an IEEE 1149.1
+TAP. The ports and registers are described in the interface description,
+and the arithmetic and schedule in the design plan.
+
+Outline and placement
+---------------------
+
+The die is 3329.28 um wide and 2079.00 um high (1.6:1). The core of
+3195.84 um by 1995.84 um sits inside a margin of 41.58 um at the north and
+south edges, which carries the TopMetal1 supply bars, and 66.72 um at the
+west and east edges. The abstract declares no symmetry, so place the block
+unrotated. The pin plan puts the sample stream on the west edge, the
+anti-noise stream on the east, AXI on the north and the TAP and scan ports
+on the south, with clk, rst_n and clock_phase at the southwest corner next
+to the SoC's clock generator.
+
+The abstract carries obstructions on Metal1 to Metal5 over most of the
+die, and on TopMetal1 over both bar pairs (x 66.72 to 3262.56 um) and
+the strap field between them, with the 12 supply squares cut out. Nothing
+is drawn on TopMetal2. The block routes signals up to Metal5.
+
+Pins
+----
+
+The 224 signal pins lie on the die edge as placed in the layout. The
+counts below were taken from the LEF abstract of run views_r4
+(``views/lapidary_fxap.lef``).
+
+=======  =========  ====  ================================================================
+Edge     Layer      Pins  Ports
+=======  =========  ====  ================================================================
+North    Metal2     114   Every AXI port (``axi_*``)
+South    Metal2     39    The TAP (``tap_*``) and scan ports (``scan_*``)
+West     Metal3     37    clk, rst_n, clock_phase and the sample stream (``sample_*``)
+East     Metal3     34    The anti-noise stream (``antinoise_*``)
+Bars     TopMetal1  12    6 VDD and 6 VSS squares of 14 um
+=======  =========  ====  ================================================================
+
+Sixteen inputs are read by no cell: axi_araddr[1:0], axi_awaddr[1:0],
+axi_wstrb[3:0] and sample_data[31:24]. antinoise_data[31:18] are constant
+zero and share one net inside the block.
+
+Supply
+------
+
+The block's grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1
+vertical straps. Two TopMetal1 bars run along the north edge and two along
+the south edge, VDD outside and VSS inside. You feed each rail through six
+taps, three on each bar pair, made from your TopMetal2 grid down onto the
+14 um squares at these centres:
+
+=====  ========  ========  ==================================
+Rail   Edge      y (um)    x of the three tap centres (um)
+=====  ========  ========  ==================================
+VDD    South     10.0      599.36, 1664.64, 2729.92
+VSS    South     28.0      599.36, 1664.64, 2729.92
+VSS    North     2051.0    599.36, 1664.64, 2729.92
+VDD    North     2069.0    599.36, 1664.64, 2729.92
+=====  ========  ========  ==================================
+
+The block's static IR-drop analysis takes these twelve points as its only
+sources, so connect every one of them. The specification's limit on static
+drop is 1.6% on each rail at the update-phase power, which is the requirement
+of 2% at 1.25 times that power.
+
+Because the block draws no TopMetal2, your straps may cross it anywhere.
+Among your own TopMetal2 lines over the block keep the kit's rule TM2.bR,
+a minimum space of 5.0 um where at least one line is wider than 5.0 um and
+the two run parallel for more than 50.0 um. The block's own TopMetal2
+spacing check finds no shape to measure, so it cannot check your grid.
+
+Clocks
+------
+
+========  =====================================  ==========================  ==============
+Clock     Source                                 Period                      Modes
+========  =====================================  ==========================  ==============
+clk       Port clk                               7.7505 ns (129.024 MHz)     func, mbist
+clk       Port clk                               40 ns (25 MHz)              shift, capture
+axi_clk   Gate in the clock and reset unit       15.501 ns (64.512 MHz)      func, mbist
+tck       Port tap_tck                           50 ns (20 MHz)              all
+========  =====================================  ==========================  ==============
+
+Your clock generator must drive clock_phase high during the clk cycle
+before each rising edge of your AXI clock, and your AXI clock must rise on
+a rising edge of clk. The block registers clock_phase on clk and enables
+its axi_clk gate with the inverse of that register, so axi_clk rises
+exactly on the clk edges that end a cycle in which clock_phase was high.
+These are your AXI clock edges. Every AXI input is captured, and every AXI
+output launched, on such an edge, and the next transfer follows two clk
+periods later. The clock_phase register has no reset, so axi_clk runs
+through rst_n.
+
+The timing models refer the AXI arcs to clk. At the top, time the paths
+between the AXI ports and your AXI registers with a multicycle of 2 for
+setup and 1 for hold, or the timer will check them against the next clk
+edge. The testbench checks that every change of an AXI output follows one
+of your AXI clock edges (the design review table, finding R14).
+
+tap_tck is asynchronous to clk and axi_clk, so treat it as such at the top.
+The MBIST start, done, running and fail-inject levels cross in two-flop
+synchronizers, whose paths are bounded to one clk period inside.
+
+The clk tree starts at a buffer beside the clk pin. The specification
+limits its insertion delay to 3.0 ns and its skew to 0.6 ns over
+flip-flop, latch and macro clock pins (the design review table, finding
+R11). Allow for the insertion in your own tree. The timing models carry it
+as the clock tree path of clk. In capture the 38 macro clock pins (A_CLK
+and A_BIST_CLK of the 19 macros) get no clock.
+
+Resets
+------
+
+==========  ===========================================  ======================  ==============================
+Reset       Clears                                       Minimum low             Release
+==========  ===========================================  ======================  ==============================
+rst_n       All clk and axi_clk logic outside the TAP    4 clk cycles (31 ns)    Synchronizer, clk then axi_clk
+tap_trst_n  The TAP, MBIST control and status copy       1 tck cycle (50 ns)     Asynchronous
+==========  ===========================================  ======================  ==============================
+
+Both are active low and asserted asynchronously. The first AXI transfer is
+taken on the second axi_clk edge after rst_n rises, or the third when
+rst_n rises in a cycle in which clock_phase is high. After rst_n the block
+clears all 19 memories in 512 clk cycles with sample_ready low, and
+MODELS_VALID reads 0 until you reload the models (the interface
+description, section Loading the models). The TAP also reaches
+Test-Logic-Reset after five tck cycles with tap_tms high. In shift and
+capture, scan_mode bypasses the synchronizer and rst_n drives every
+register's reset directly, so hold it still around the capture edge.
+
+Port budgets
+------------
+
+Each figure is the ``-max`` delay in ns that the constraints give your side
+of the port. The ``-min`` delay is 0 for every port. Inputs are driven by
+an ``sg13g2_buf_4`` and outputs see 20 fF.
+
+==========================================  =======  ========================  =========================
+Ports                                       Clock    func, mbist in / out      shift, capture in / out
+==========================================  =======  ========================  =========================
+sample_*, antinoise_*, clock_phase          clk      3.1 / 3.5                 16.0 / 16.0
+axi_*                                       axi_clk  6.9 / 6.2                 16.0 / 16.0, on clk
+scan_in, scan_enable / scan_out             clk      one clk period / none     16.0 / 16.0
+tap_tms, tap_tdi, tap_trst_n / tap_tdo      tck      20.0 / 20.0               20.0 / 20.0
+rst_n                                       \-       one clk period            one clk period
+==========================================  =======  ========================  =========================
+
+Where the table gives one clk period, the constraints give your side no
+budget and instead bound the block's path from the port to one clk period,
+without clock latency. rst_n has no removal check. scan_mode is held by
+case analysis, low in func and mbist and high in shift and capture.
+
+The budgets count from the clock's arrival at the block register nearest
+the mean arrival, not from the clock pin. The SDC views turn them into
+numbers that count from the clock's source (the clk or tap_tck port, or
+the gate's output for axi_clk). An input delay there is the budget plus
+the late arrival at the slow corner for ``-max`` and plus the early arrival
+at the fast corner for ``-min``. An output delay is the budget less the
+midway arrival at the same corners. The offsets are in the results below.
+
+Scan
+----
+
+Every clk flip-flop outside the TAP is a scan flop, stitched into 16
+chains from scan_in[i] to scan_out[i] in placement order, with lengths
+within 8 flops of each other. A lockup latch sits wherever a chain passes
+from one clock-gate branch to another. The 74 TAP flops on tap_tck are not
+scanned. The chain order is in the scan chain table and in the DEF's
+SCANCHAINS section, which gives each chain a PARTITION.
+
+For shift, hold scan_mode and scan_enable high. For capture, hold
+scan_mode high and scan_enable low. In both, drive your 25 MHz test clock
+on clk, since the block has no clock multiplexer. scan_mode is static
+during test. It bypasses the reset synchronizer, holds A_MEN and A_BIST_MEN
+of every macro low and opens the AND gates in front of scan_out, which are
+low while scan_mode is low. scan_enable is the test
+enable of every clock gate, so all gates are open in shift.
+
+Scan leaves out the 19 macros, which get no clock in capture. The
+read-data registers behind A_DOUT still capture, but they take whatever the
+macro last drove, so your pattern set must treat them as unknown. MBIST
+tests the macros, their input pins and their read path. The TAP and its
+crossings are left to the testbench, and the reset release and the
+scan_out gates to gate-level checks (the design plan, section Test). The
+test enables of the 19 macro clock gates, and a macro gate's enable stuck
+at 1, are tested by nothing.
+
+Memory test through the TAP
+---------------------------
+
+The TAP has a 4-bit instruction register, which captures ``0101``, and no
+boundary register. Data registers shift least significant bit first from
+tap_tdi to tap_tdo, and tap_tdo changes on the falling edge of tck. Run the
+test with scan_mode and scan_enable low and rst_n released.
+
+======  ============  ====  ============================================
+Code    Instruction   Bits  Data register
+======  ============  ====  ============================================
+0001    IDCODE        32    0x1FA91001, selected after reset
+0100    MBIST_CTRL    2     Bit 0 START, bit 1 FAIL_INJECT
+0101    MBIST_STATUS  21    Bit 0 DONE, bit 1 RUNNING, bits 20:2 PASS
+                            for banks 0 to 18, read only
+1111    BYPASS        1     Captures 0. Every other code selects it.
+======  ============  ====  ============================================
+
+1. Reset the TAP with tap_trst_n, or with five tck cycles of tap_tms high.
+2. Shift out IDCODE and compare it with 0x1FA91001.
+3. Load BYPASS and check the one-cycle delay from tap_tdi to tap_tdo.
+4. Load MBIST_CTRL and write START 1 with FAIL_INJECT 0.
+5. Load MBIST_STATUS and poll it until DONE is 1. RUNNING must then be 0
+   and all 19 PASS bits 1.
+6. Write MBIST_CTRL to 0, then START 1 with FAIL_INJECT 1, and poll again.
+   At DONE every PASS bit must be 0.
+7. Write MBIST_CTRL to 0 and reload the models.
+
+The rise of START clears the status copy. The sequencer grants the test
+between control samples, and sample_ready stays low from the request until
+the memory clear after the test. The test ends with that clear and marks the
+models invalid, so the output stays silent until you reload them. The
+specification allows 50,000 clk cycles for the whole run.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed block into
+``build/views`` from the final stage's files, without rebuilding the
+layout, and copies the LEF, Liberty and SDC views into ``views/``. These
+are committed, and the sign-off compares them with every rebuild.
+
+=======================================  ============================================  =========
+File                                     Contents                                      Committed
+=======================================  ============================================  =========
+``lapidary_fxap.gds``                    Merged stream of the final stage              no
+``lapidary_fxap.v``, ``_pg.v``           Final netlist, without and with supply pins   no
+``lapidary_fxap.lef``                    Abstract                                      yes
+``lapidary_fxap_{slow,typ,fast}.lib``    Timing model of one corner                    yes
+``lapidary_fxap_{slow,typ,fast}.spef``   One extraction, capacitance times 1.12, 1,    no
+                                         0.88
+``lapidary_fxap_{mode}.sdc``             Self-contained constraints of each mode       yes
+``lapidary_fxap_scan_chains.txt``        Scan chain order table                        no
+``lapidary_fxap.def``                    Final DEF with a SCANCHAINS section           no
+=======================================  ============================================  =========
+
+Each timing model is written in a session with its own corner alone
+loaded. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+fast (1.32 V, -40 C).
+
+Results
+-------
+
+The figures of the current layout are listed here with the run that produced each.
+
+=================================================  =====================================  ==========  ============
+Figure                                             Value                                  Limit       Run
+=================================================  =====================================  ==========  ============
+Setup / hold slack, four modes, three corners      +0.210 / +0.032 ns                     0           r4_slack
+Clock insertion / skew, slow                       2.937 / 0.445 ns                       3.0 / 0.6   r4_signoff
+Clock insertion / skew, typical                    1.914 / 0.301 ns                       3.0 / 0.6   r4_signoff
+Clock insertion / skew, fast                       1.355 / 0.274 ns                       3.0 / 0.6   r4_signoff
+Clock insertion / skew, capture, slow              2.937 / 0.281 ns                       3.0 / 0.6   r4_signoff
+Worst clock slew, slow / fast                      0.270 / 0.185 ns                       none set    r4_signoff
+Clock tree path in the timing models, late,        2.726 / 1.782 / 1.267 ns               \-          views_r4
+slow / typical / fast
+Mean clk arrival, slow / fast                      2.66 / 1.18 ns                         \-          views_r4
+SDC view offsets of clk, in and out, max / min     2.785 / 1.114, 2.653 / 1.173 ns        \-          views_r4
+SDC view offsets of axi_clk, as above              0.920 / 0.336, 0.876 / 0.354 ns        \-          views_r4
+SDC view offsets of tck, as above                  0.518 / 0.194, 0.493 / 0.205 ns        \-          views_r4
+Scan chain lengths                                 1,072 flops (chains 7 and 15), 1,071   \-          views_r4
+                                                   (the other 14), 17,138 in all
+Lockup latches                                     20: 3 in chain 0, 4 in 14, 13 in 15    \-          views_r4
+MBIST through the TAP, START to DONE, clean /      10,348 / 10,355 clk cycles             50,000      r4_mbist_tap
+FAIL_INJECT
+Update-phase power                                 not measured                           \-          r4_signoff
+Static IR drop, VDD / VSS                          not measured                           1.6%        r4_signoff
+Clock insertion / skew, slow, inverter-pair tree   2.397 / 0.491 ns, setup -0.798 ns      3.0 / 0.6   r5_route
+(not in the flow)
+=================================================  =====================================  ==========  ============
+
+The clock figures come from the project's clock check on the sign-off's
+extraction, and those of r5_route from the flow's own extraction. The
+offsets are the view's delay less the budget for inputs, and the budget
+less the view's delay for outputs. The clk offsets are the same in every
+mode to within 0.0001 ns. r4_signoff was stopped after 5 hours
+14 minutes, before its power and IR-drop checks had finished.
+
+Open items
+----------
+
+* Clock insertion at the slow corner is 0.063 ns inside the
+  specification's 3.0 ns in r4_signoff. A hand-built trunk with an H-tree came out later
+  than the tree builder's own tree, and the shorter tree of inverter pairs
+  left setup short after routing, so the flow keeps the r4 tree (run record
+  Clock tree r5).
+* The timing models leave out exceptions with ``-through`` or ``-to``, so
+  the bounds on the crossings between tck and clk are missing from them and
+  their arcs there may be too tight.
+* Each SDC view is exact only at the slow corner for ``-max`` and at the
+  fast corner for ``-min``. At other corners its port checks are off by the
+  change of the clock arrival (run record Hand-off views of the r4 layout,
+  section Mode constraints).
+* The abstract has not been read by a router at a top, and the timing
+  models have not been compared with flat timing of a top.
+* antinoise_data[31:18] share one constant net, which LEF cannot state, so
+  an antenna check at the top can miss a violation on them.
+* While a MEM_DATA_LO read is fetched from a bank, sample_ready is held low
+  before channel 0. The interface description does not list this case.
+* Reads through MEM_DATA can be starved by a master that keeps writing.
+* rst_n during a memory test drops A_BIST_EN without park cycles. The
+  memory clear after the release repairs any word this corrupts.
+* The test enables of the 19 macro clock gates are not tested by scan,
+  MBIST or any other test, and the macros are not exercised in capture.
+* No update-phase power or IR-drop figure exists for this layout.
+* The sign-off state of this layout is given in the README.
