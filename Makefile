@@ -12,7 +12,7 @@ export PNR_THREADS
 export SYNTH_THREADS
 
 comma := ,
-STAGES := floorplan pdn scan place stitch dplace cts grt route eco_shift eco final
+STAGES := floorplan pdn scan place stitch dplace cts grt route eco_shift eco mend final
 db = $(BUILD)/$(1)/lapidary_fxap.odb
 
 .PHONY: synth $(STAGES) early report pictures readings check signoff ci clean
@@ -52,7 +52,8 @@ $(eval $(call stage,grt,$(call db,cts),slow fast))
 $(eval $(call stage,route,$(call db,grt),slow fast))
 $(eval $(call stage,eco_shift,$(call db,route),slow fast,eco,constraints/shift.sdc))
 $(eval $(call stage,eco,$(call db,eco_shift),slow fast))
-$(eval $(call stage,final,$(call db,eco),slow fast))
+$(eval $(call stage,mend,$(call db,eco),slow fast))
+$(eval $(call stage,final,$(call db,mend),slow fast))
 
 # Report the placed design: timing by mode, densities, global route and pictures
 report: $(call db,dplace)

@@ -41,6 +41,10 @@ export FLOW_SDC ?= constraints/mbist.sdc
 export CORE_UTILIZATION = 0.62
 export CELL_GROWTH = 1.360
 export CORE_ASPECT = 1.6
+# Core of the RTL freeze (d2155f9), which the specification's die area and aspect limits hold;
+# leave both empty to size the core from the synthesized area
+export CORE_WIDTH = 3195.84
+export CORE_HEIGHT = 1995.84
 # die margin on the row and track grids, 1.6 times wider on the sides so that the die keeps the core's aspect
 export DIE_MARGIN_Y = 41.58
 export DIE_MARGIN_X = 66.72
@@ -113,6 +117,8 @@ export ANTENNA_MARGIN = 30
 # Fillers only, since decap cells break the Metal1 rule M1.b
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ROUTE_ITERATIONS = 64
+# Nets within this many microns of a marker are routed again with its own (flow/mend.tcl)
+export MEND_REACH = 4
 
 # Repair on the routed layout
 # The sign-off extracts with the kit's nominal rules and the technology LEF's cut resistances, which

@@ -43,6 +43,18 @@ puts [format "floorplan: %.0f um2 of cells expected after scan and repair, at %.
 set core_width [expr {round(sqrt($aspect * $core_area) / $site_width) * $site_width}]
 set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
 
+# Keep the outline of the RTL freeze
+# The die area and aspect are frozen in the specification's limits, so a later netlist keeps
+# that core, and only the utilization moves with its area.
+if {$::env(CORE_WIDTH) ne ""} {
+    puts [format "floorplan: the area gives a core of %.2f x %.2f um, the frozen outline %.2f x %.2f um" \
+        $core_width $core_height $::env(CORE_WIDTH) $::env(CORE_HEIGHT)]
+    set core_width $::env(CORE_WIDTH)
+    set core_height $::env(CORE_HEIGHT)
+    puts [format "floorplan: %.1f%% of the area beside the macros expected after scan and repair" \
+        [expr {100 * $cell_area * $growth / ($core_width * $core_height - $macro_area)}]]
+}
+
 set wide_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
 set macro_width [expr {double([$wide_master getWidth]) / $dbu}]
 set macro_height [expr {double([$wide_master getHeight]) / $dbu}]
