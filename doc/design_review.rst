@@ -7,6 +7,9 @@ phases, resets in the middle of transfers, mode changes, and the area, timing
 and power budgets. Every finding below changed the plan. The last column
 names the testbench run, model test or layout run that shows the fault is
 gone. Findings R14 to R17 come from a second reading of the corrected plan.
+Findings R18 to R23 come from a reading of the routed layout and its results.
+Some of them changed the design or a check, and the others are answered by a
+measurement that is recorded with its run.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +190,64 @@ gone. Findings R14 to R17 come from a second reading of the corrected plan.
        patterns through every macro's functional port from its normal input
        registers, checked by the same comparators.
      - Mbist run (all pass flags set with the functional-port test included).
+   * - R18
+     - A master that keeps offering writes could hold off a MEM_DATA_LO read
+       without bound, because the slave always took a waiting write first.
+     - medium
+     - Reads and writes take turns when both wait. Between the read address
+       and read data handshakes at most one write response is given, as the
+       interface description's same-resource table states.
+     - Axi run, case ``read_among_writes``: ID, STATUS and MEM_DATA_LO reads
+       among back-to-back writes to STEP_SIZE each return within 64 axi_clk
+       cycles with at most one write response before the read data.
+   * - R19
+     - rst_n during a march drops A_BIST_EN and every other macro input at
+       once, without the park cycles, so the access under way can corrupt the
+       addressed word or word 0.
+     - medium
+     - No design change. The interface description, section Test access
+       port, states what a macro can hold then and why the clear after the
+       release makes it harmless.
+     - Mbist run, rst_n in mid-march: words 0, 384 and 511 of every bank
+       (0, 128 and 255 in banks 17 and 18) read 0, CONTROL reads 0, the
+       first sample is silent, and reloading the models restores the Gram
+       words.
+   * - R20
+     - The clock check timed mbist and shift with the func constraints, so the
+       BIST multiplexers on the macro clock paths were never measured.
+     - medium
+     - The clock check loads each mode's own constraints and case analysis
+       and times insertion and skew in that mode.
+     - Clock run r5: the check confirms that each session timed its own
+       mode. Mbist and shift give the func figures because no BIST
+       multiplexer lies on a clock path.
+   * - R21
+     - In capture the 38 SRAM clock pins get no clock, so the registers behind
+       A_DOUT capture data that no pattern controls.
+     - low
+     - No RTL change. The plan's test section lists what scan does not test
+       (the macros, their inputs beyond the last register, the A_DOUT capture
+       inputs, the test enables of the macro clock gates) and what covers
+       each.
+     - The march and the functional-port test of R17 (mbist run). The test
+       enables of the macro clock gates stay untested and are listed as a
+       weakness.
+   * - R22
+     - Hold buffers sit on 1,584 SRAM input nets against the bound of about
+       1,100 nets that R10 set, at 1.57% of the cell area.
+     - low
+     - Keep the hold-buffer area under 2% of the cell area, and build one of
+       R10's remedies if it passes 1.8%.
+     - Hold-buffer check on each routed layout. On ``r7_route`` 1,567 SRAM
+       input nets are behind a hold buffer, and the hold buffers take 1.573%
+       of the cell area, so no remedy was built.
+   * - R23
+     - The placement does not follow the plan's band table. The Gram and
+       solve unit fills the west halves of bands 2 and 3 and the west strip,
+       and the lanes fill the east halves.
+     - low
+     - The placement stands. By the band table, bands 2 and 3 would be 108%
+       and 104% full, the wire from the Gram unit to the lanes would grow to
+       33 mm, and every unit meets setup where it is placed.
+     - Placement run ``placement_units_r4``: wire length and slack by unit,
+       recorded in the plan's section Units as placed.

@@ -309,7 +309,6 @@ Open items
   an antenna check at the top can miss a violation on them.
 * While a MEM_DATA_LO read is fetched from a bank, sample_ready is held low
   before channel 0. The interface description does not list this case.
-* Reads through MEM_DATA can be starved by a master that keeps writing.
 * rst_n during a memory test drops A_BIST_EN without park cycles. The
   memory clear after the release repairs any word this corrupts.
 * The test enables of the 19 macro clock gates are not tested by scan,
