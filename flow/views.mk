@@ -58,12 +58,17 @@ $(VIEWS_DIR)/lapidary_fxap_%.spef: $(VIEWS_WORK)/nominal.spef scripts/views.py |
 	python3 scripts/views.py spef $@
 
 # Resolve each mode's constraints on the final layout
+# A session a corner, since the register nearest the mean arrival depends on the corners loaded
 $(VIEWS_DIR)/lapidary_fxap_%.sdc: constraints/%.sdc constraints/lapidary_fxap.sdc flow/views_sdc.tcl \
-                                  $(VIEWS_DIR)/lapidary_fxap_slow.spef $(VIEWS_DIR)/lapidary_fxap_fast.spef
+                                  $(VIEWS_DIR)/lapidary_fxap_slow.spef $(VIEWS_DIR)/lapidary_fxap_fast.spef \
+                                  scripts/views.py
 	@echo "views: resolving constraints/$*.sdc"
-	VIEW_MODE=$* VIEW_SDC=$@ STAGE_CORNERS="slow fast" $(VIEW_RUN) flow/views_sdc.tcl \
-	    > $(VIEWS_WORK)/sdc_$*.log 2>&1 || (tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1)
-	grep '^views_sdc:' $(VIEWS_WORK)/sdc_$*.log
+	for corner in slow fast; do \
+	    VIEW_MODE=$* VIEW_SDC=$(VIEWS_WORK)/sdc_$*_$$corner.sdc STAGE_CORNERS=$$corner $(VIEW_RUN) flow/views_sdc.tcl \
+	        > $(VIEWS_WORK)/sdc_$*_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/sdc_$*_$$corner.log; exit 1; }; \
+	    grep '^views_sdc:' $(VIEWS_WORK)/sdc_$*_$$corner.log; \
+	done
+	python3 scripts/views.py merge-sdc $(VIEWS_WORK)/sdc_$*_slow.sdc $(VIEWS_WORK)/sdc_$*_fast.sdc $@
 
 # Read each mode's view and its source on the final netlist, at the slow and the fast corner
 # Both must leave the timer the same constraint warnings.

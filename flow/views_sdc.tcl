@@ -2,9 +2,8 @@
 
 source flow/libraries.tcl
 read_db $::env(INPUT_DB)
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(VIEW_DIR)/lapidary_fxap_$corner.spef
-}
+set view_corner $::env(STAGE_CORNERS)
+read_spef $::env(VIEW_DIR)/lapidary_fxap_$view_corner.spef
 set ::clock_tree_built 1
 
 set mode $::env(VIEW_MODE)
@@ -15,6 +14,7 @@ set constraint_dir [file dirname $source_sdc]
 # Record each constraint command that a file of constraints/ runs, with its objects by name
 namespace eval views {
     variable lines {}
+    variable deferred {}
     variable last_line {}
     variable emitted {}
     variable object_commands {Port get_ports Pin get_pins Instance get_cells Net get_nets Clock get_clocks
@@ -52,7 +52,7 @@ proc views::objects {value} {
 
 # Early, late or midway clock arrival at a pin, in ns
 proc views::arrival {pin clock corner side} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
     if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
         error "no rising arrival of $clock at [get_full_name $pin] at $corner"
     }
@@ -62,11 +62,9 @@ proc views::arrival {pin clock corner side} {
 # Turn a delay against a reference pin into a delay against the clock's own edge
 # At a port the timer counts from the clock's arrival at its source pin, which is the port for clk
 # and tck but the gate's output for axi_clk. The number is the delay plus the reference register's
-# arrival less that of the source. The -max delay is measured at the slow corner and the -min delay
-# at the fast one, the corners at which setup and hold bind. An input takes the late arrival at
-# -max and the early one at -min, as the source's check does. An output takes the midway arrival,
-# because its check in the source gets back the clock path that the reference register shares with
-# the launching one.
+# arrival less that of the source. The session has one corner loaded, and the view keeps the -max
+# delays of the slow session and the -min delays of the fast one, the corners at which setup and
+# hold bind. Each delay is settled once the constraints are read (settle_port_delays).
 proc views::port_delay {command texts words} {
     set reference [lindex $words [expr {[lsearch -exact $words -reference_pin] + 1}]]
     set clock [get_clocks [lindex $words [expr {[lsearch -exact $words -clock] + 1}]]]
@@ -74,14 +72,9 @@ proc views::port_delay {command texts words} {
     if {$side eq "" || [llength $clock] != 1} {
         error "$command with a reference pin needs one -clock and -max or -min: $words"
     }
-    set corner [expr {$side eq "-max" ? "slow" : "fast"}]
-    set edge [dict get {set_input_delay,-max late set_input_delay,-min early set_output_delay,-max midway
-                        set_output_delay,-min midway} $command,$side]
+    set corner $::view_corner
     set name [get_name $clock]
     set source [lindex [get_property $clock sources] 0]
-    set offset [expr {[arrival $reference $name $corner $edge] - [arrival $source $name $corner $edge]}]
-    puts "views_sdc: $command $side on $name: reference [get_full_name $reference] $edge at $corner,\
-        [format %.4f $offset] ns after the clock's source"
     set kept {}
     set shifted 0
     for {set i 0} {$i < [llength $texts]} {incr i} {
@@ -91,12 +84,73 @@ proc views::port_delay {command texts words} {
             continue
         }
         if {!$shifted && [string is double -strict $text]} {
-            set text [format %.4f [expr {$command eq "set_input_delay" ? $text + $offset : $text - $offset}]]
+            variable deferred
+            set token "@port_delay_[llength $deferred]@"
+            lappend deferred [list $token $command $text $side $name $source $reference [lindex $words end]]
+            set text $token
             set shifted 1
         }
         lappend kept $text
     }
     return $kept
+}
+
+# Settle each port delay on its worst port path
+# The source's check credits back the clock path that the reference register shares with the
+# register at the other end of the path, which no number at the port can hold for every path. The
+# view's delay is set so that the worst path through its ports keeps the source's timing: the
+# reference register's arrival on that path, less the credit for an input or plus it for an
+# output, less the arrival at the clock's source. The view's own check credits the spread of
+# arrivals at the source, which the source's check does not where the source is a gate's output
+# (axi_clk), so the arrival at the source is taken at the edge opposite to the one that the check
+# uses there.
+proc views::settle_port_delays {} {
+    variable deferred
+    variable lines
+    foreach item $deferred {
+        lassign $item token command budget side name source reference ports
+        set delay [expr {$side eq "-max" ? "max" : "min"}]
+        set input [expr {$command eq "set_input_delay"}]
+        set from_to [expr {$input ? "-from" : "-to"}]
+        with_output_to_variable text [list report_checks $from_to $ports -path_delay $delay -format full_clock -digits 6]
+        set reference_name [get_full_name $reference]
+
+        # Take the path of least slack over the path groups
+        set best ""
+        foreach block [lrange [split [string map [list "Startpoint:" \x01] $text] \x01] 1 end] {
+            set edges {}
+            set reference_time ""
+            set credit 0.0
+            set slack ""
+            foreach line [split $block \n] {
+                if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock \S+ \((rise|fall) edge\)} $line -> step time]} {
+                    lappend edges $time
+                } elseif {[llength $edges] == ($input ? 1 : 2) && $reference_time eq ""
+                          && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[\^v] (\S+)} $line -> step time pin]
+                          && $pin eq $reference_name} {
+                    set reference_time [expr {$time - [lindex $edges end]}]
+                } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock reconvergence pessimism} $line -> step]} {
+                    set credit $step
+                } elseif {[regexp {^\s*(-?[0-9.]+)\s+slack \(} $line -> slack]} {
+                }
+            }
+            if {[llength $edges] == 2 && $reference_time ne "" && $slack ne ""
+                && ($best eq "" || $slack < [lindex $best 0])} {
+                set best [list $slack $reference_time $credit]
+            }
+        }
+        if {$best eq ""} {
+            error "no $delay path through the ports of $command $side on $name launched or captured at $reference_name"
+        }
+        lassign $best slack reference_time credit
+        set arrival [expr {$input ? $reference_time - $credit : $reference_time + $credit}]
+        set edge [expr {$input == ($delay eq "max") ? "early" : "late"}]
+        set offset [expr {$arrival - [arrival $source $name $::view_corner $edge]}]
+        set number [expr {$input ? $budget + $offset : $budget - $offset}]
+        puts "views_sdc: $command $side on $name: reference $reference_name with the worst path's\
+            credit of [format %.4f $credit] ns, [format %.4f $offset] ns after the clock's source"
+        set lines [lmap line $lines {string map [list $token [format %.4f $number]] $line}]
+    }
 }
 
 # Find the comments of a command
@@ -245,6 +299,7 @@ foreach file [glob $constraint_dir/*.sdc] {
 # Read the constraints
 puts "views_sdc: reading $source_sdc"
 source $source_sdc
+views::settle_port_delays
 
 # Write the view
 set handle [open $target_sdc w]
@@ -255,6 +310,7 @@ puts $handle $title
 puts $handle "# Generated by make views (flow/views_sdc.tcl) from constraints/$mode.sdc on the final layout."
 puts $handle "# Port delays count from the clock's arrival at its source. Each is the budget plus the clock arrival"
 puts $handle "# at the register nearest the mean, at the slow corner for -max and at the fast corner for -min."
+puts $handle "# Each also keeps the worst port path's credit for the clock path that it shares with that register."
 puts $handle "# At the other corners the port checks are off by the change of that arrival."
 puts $handle ""
 foreach line $views::lines {

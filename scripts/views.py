@@ -380,6 +380,40 @@ def compare_checks(args):
           + (f", less {tolerated} unread inputs" if tolerated else ""), flush=True)
 
 
+# Mode constraints from two sessions
+# Each corner's session resolves every reference pin at its own corner, since the register nearest
+# the mean depends on the corners loaded. The -max delays come from the slow session and the -min
+# delays from the fast one; every other line must be the same in both.
+DELAY_LINE = re.compile(r"^(set_(?:input|output)_delay .*-(max|min) )(-?[0-9.]+)( .*)$")
+
+
+def merge_sdc(args):
+    with open(args.slow) as handle:
+        slow = handle.read().splitlines()
+    with open(args.fast) as handle:
+        fast = handle.read().splitlines()
+    if len(slow) != len(fast):
+        raise ViewError(f"{args.slow} has {len(slow)} lines and {args.fast} {len(fast)}")
+    merged = []
+    taken = {"max": 0, "min": 0}
+    for number, (slow_line, fast_line) in enumerate(zip(slow, fast), 1):
+        slow_match = DELAY_LINE.match(slow_line)
+        fast_match = DELAY_LINE.match(fast_line)
+        if slow_match and fast_match:
+            if (slow_match.group(1), slow_match.group(4)) != (fast_match.group(1), fast_match.group(4)):
+                raise ViewError(f"line {number} differs beyond its delay: {slow_line}")
+            side = slow_match.group(2)
+            merged.append(slow_line if side == "max" else fast_line)
+            taken[side] += 1
+        elif slow_line == fast_line:
+            merged.append(slow_line)
+        else:
+            raise ViewError(f"line {number} differs: {slow_line}")
+    write(args.output, merged)
+    print(f"views_sdc: {args.output}: {taken['max']} -max delays from the slow session, "
+          f"{taken['min']} -min delays from the fast one", flush=True)
+
+
 def write(path, lines):
     with open(path, "w") as handle:
         handle.write("\n".join(lines).rstrip("\n") + "\n")
@@ -412,6 +446,11 @@ def main():
     spef = commands.add_parser("spef")
     spef.add_argument("input", nargs="+")
     spef.set_defaults(run=spef_totals)
+    merge = commands.add_parser("merge-sdc")
+    merge.add_argument("slow")
+    merge.add_argument("fast")
+    merge.add_argument("output")
+    merge.set_defaults(run=merge_sdc)
     compare = commands.add_parser("compare")
     compare.add_argument("source")
     compare.add_argument("view")
