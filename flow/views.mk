@@ -165,3 +165,6 @@ views_faults: $(VIEWS_DIR)/lapidary_fxap.lef $(VIEWS_WORK)/check_func.ok
 	    VIEW_NETLIST=$(FINAL_DIR)/lapidary_fxap.v $(VIEW_RUN) flow/views_check_sdc.tcl > $(FAULT_WORK)/check_func.log 2>&1
 	$(call view_fault,python3 scripts/views.py compare $(VIEWS_WORK)/check_func_fast_func.rpt \
 	    $(FAULT_WORK)/check_func.rpt --view-name "faulty func",drop_output_delay,^FAIL: faulty func: .*output)
+	python3 tests/cases/view_faults.py change-load $(VIEWS_WORK)/sdc_func_fast.sdc $(FAULT_WORK)/sdc_func_fast.sdc
+	$(call view_fault,python3 scripts/views.py merge-sdc $(VIEWS_WORK)/sdc_func_slow.sdc $(FAULT_WORK)/sdc_func_fast.sdc \
+	    $(FAULT_WORK)/merged_func.sdc,change_load,^error: line [0-9]+ differs)

@@ -38,9 +38,19 @@ def move_supply_pin(lines):
     raise SystemExit("no VDD pin")
 
 
+def change_load(lines):
+    """Double the port load of a session's constraints, a line that both sessions must share."""
+    for index, line in enumerate(lines):
+        match = re.match(r"^(set_load )(-?[0-9.]+)( .*)$", line)
+        if match:
+            lines[index] = f"{match.group(1)}{2 * float(match.group(2)):g}{match.group(3)}"
+            return lines, f"set_load {match.group(2)} doubled"
+    raise SystemExit("no set_load")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["drop-output-delay", "top-metal2", "move-supply"])
+    parser.add_argument("fault", choices=["drop-output-delay", "top-metal2", "move-supply", "change-load"])
     parser.add_argument("view", help="good view")
     parser.add_argument("output", help="faulty copy, written outside the repository")
     args = parser.parse_args()
@@ -51,6 +61,8 @@ def main():
         what = f"dropped: {what}"
     elif args.fault == "top-metal2":
         lines, what = top_metal2(lines)
+    elif args.fault == "change-load":
+        lines, what = change_load(lines)
     else:
         lines, what = move_supply_pin(lines)
     with open(args.output, "w") as handle:
