@@ -28,7 +28,7 @@ Pins
 ----
 
 The 224 signal pins lie on the die edge as placed in the layout. The
-counts below were taken from the LEF abstract of run views_r4
+counts below were taken from the LEF abstract of run views_r7
 (``views/lapidary_fxap.lef``).
 
 =======  =========  ====  ================================================================
@@ -159,9 +159,12 @@ The budgets count from the clock's arrival at the block register nearest
 the mean arrival, not from the clock pin. The SDC views turn them into
 numbers that count from the clock's source (the clk or tap_tck port, or
 the gate's output for axi_clk). An input delay there is the budget plus
-the late arrival at the slow corner for ``-max`` and plus the early arrival
-at the fast corner for ``-min``. An output delay is the budget less the
-midway arrival at the same corners. The offsets are in the results below.
+that register's arrival, and an output delay the budget less it, taken at
+the slow corner for ``-max`` and at the fast corner for ``-min``. Each
+number is set so that the worst path through its ports keeps the timing
+that the source constraints give it, with the clock path that the path
+shares with the reference register credited (run record Hand-off views of
+the r7 layout).
 
 Scan
 ----
@@ -253,56 +256,51 @@ fast (1.32 V, -40 C).
 Results
 -------
 
-The figures of the current layout are listed here with the run that produced each.
+The figures of the released layout, run ``r7_route``, with the run that
+produced each (``runs/signoff_checks_r7.rst``, ``runs/views_r7.rst``).
 
 =================================================  =====================================  ==========  ============
 Figure                                             Value                                  Limit       Run
 =================================================  =====================================  ==========  ============
-Setup / hold slack, four modes, three corners      +0.210 / +0.032 ns                     0           r4_slack
-Clock insertion / skew, slow                       2.937 / 0.445 ns                       3.0 / 0.6   r4_signoff
-Clock insertion / skew, typical                    1.914 / 0.301 ns                       3.0 / 0.6   r4_signoff
-Clock insertion / skew, fast                       1.355 / 0.274 ns                       3.0 / 0.6   r4_signoff
-Clock insertion / skew, capture, slow              2.937 / 0.281 ns                       3.0 / 0.6   r4_signoff
-Worst clock slew, slow / fast                      0.270 / 0.185 ns                       none set    r4_signoff
-Clock tree path in the timing models, late,        2.726 / 1.782 / 1.267 ns               \-          views_r4
-slow / typical / fast
-Mean clk arrival, slow / fast                      2.66 / 1.18 ns                         \-          views_r4
-SDC view offsets of clk, in and out, max / min     2.785 / 1.114, 2.653 / 1.173 ns        \-          views_r4
-SDC view offsets of axi_clk, as above              0.920 / 0.336, 0.876 / 0.354 ns        \-          views_r4
-SDC view offsets of tck, as above                  0.518 / 0.194, 0.493 / 0.205 ns        \-          views_r4
-Scan chain lengths                                 1,072 flops (chains 7 and 15), 1,071   \-          views_r4
-                                                   (the other 14), 17,138 in all
-Lockup latches                                     20: 3 in chain 0, 4 in 14, 13 in 15    \-          views_r4
-MBIST through the TAP, START to DONE, clean /      10,348 / 10,355 clk cycles             50,000      r4_mbist_tap
+Setup / hold slack, four modes, three corners      +0.063 / +0.028 ns                     0           timing
+Clock insertion / skew, slow                       2.737 / 0.450 ns                       3.0 / 0.6   own_r7
+Clock insertion / skew, typical                    1.795 / 0.294 ns                       3.0 / 0.6   own_r7
+Clock insertion / skew, fast                       1.253 / 0.220 ns                       3.0 / 0.6   own_r7
+Clock insertion / skew, capture, slow              2.737 / 0.266 ns                       3.0 / 0.6   own_r7
+Worst clock slew, slow                             0.306 ns                               none set    own_r7
+Worst clock-pin slew, typical                      54.9 ps                                150 ps      timing
+Mean clk arrival at the port registers, slow /     2.449 / 1.096 ns                       \-          timing
+fast
+Port skew at the slow corner, clk / axi_clk / tck  0.095 / 0.029 / 0.017 ns               0.5 / 0.5   timing
+                                                                                          / 1.5
+Scan chain lengths                                 1,072 flops (chains 5, 10 and 15),     \-          views_r7
+                                                   1,071 (the other 13), 17,139 in all
+Lockup latches                                     20: 3 in chain 0, 4 in 14, 13 in 15    \-          views_r7
+MBIST through the TAP, START to DONE, clean /      10,348 / 10,355 clk cycles             50,000      own_r7
 FAIL_INJECT
-Update-phase power                                 not measured                           \-          r4_signoff
-Static IR drop, VDD / VSS                          not measured                           1.6%        r4_signoff
-Clock insertion / skew, slow, inverter-pair tree   2.397 / 0.491 ns, setup -0.798 ns      3.0 / 0.6   r5_route
-(not in the flow)
+Update-phase power, typical                        129.2 mW                               \-          power
+Static IR drop, VDD / VSS                          0.645% / 1.039%                        1.6%        power
 =================================================  =====================================  ==========  ============
 
-The clock figures come from the project's clock check on the sign-off's
-extraction, and those of r5_route from the flow's own extraction. The
-offsets are the view's delay less the budget for inputs, and the budget
-less the view's delay for outputs. The clk offsets are the same in every
-mode to within 0.0001 ns. r4_signoff was stopped after 5 hours
-14 minutes, before its power and IR-drop checks had finished.
+The clock insertion and skew come from the project's clock check on the
+sign-off's extraction, and the slew, arrival and port skew from the
+sign-off's clocks check. mbist and shift give the func figures.
 
 Open items
 ----------
 
-* Clock insertion at the slow corner is 0.063 ns inside the
-  specification's 3.0 ns in r4_signoff. A hand-built trunk with an H-tree came out later
-  than the tree builder's own tree, and the shorter tree of inverter pairs
-  left setup short after routing, so the flow keeps the r4 tree (run record
-  Clock tree r5).
+* The clock tree is the tree builder's own. Its insertion, 2.737 ns at the
+  slow corner, follows the placement: it was 2.937 ns on the layout before
+  the AXI change. A hand-built trunk with an H-tree came out later than the
+  builder's tree (run record Clock tree r5).
 * The timing models leave out exceptions with ``-through`` or ``-to``, so
   the bounds on the crossings between tck and clk are missing from them and
   their arcs there may be too tight.
-* Each SDC view is exact only at the slow corner for ``-max`` and at the
-  fast corner for ``-min``. At other corners its port checks are off by the
-  change of the clock arrival (run record Hand-off views of the r4 layout,
-  section Mode constraints).
+* Each SDC view is exact only for the worst path of each port delay, at
+  the slow corner for ``-max`` and at the fast corner for ``-min``. Other
+  paths through the same ports, and other corners, can differ by up to the
+  spread of the reference register's early and late arrivals (0.245 ns for
+  clk at the slow corner), run record Hand-off views of the r7 layout.
 * The abstract has not been read by a router at a top, and the timing
   models have not been compared with flat timing of a top.
 * antinoise_data[31:18] share one constant net, which LEF cannot state, so
@@ -313,5 +311,4 @@ Open items
   memory clear after the release repairs any word this corrupts.
 * The test enables of the 19 macro clock gates are not tested by scan,
   MBIST or any other test, and the macros are not exercised in capture.
-* No update-phase power or IR-drop figure exists for this layout.
 * The sign-off state of this layout is given in the README.
