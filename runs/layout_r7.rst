@@ -92,4 +92,4 @@ three routing rounds and the two extractions of its timing report. The
 clock figures of ``r7_route`` are the project's clock check on the
 sign-off's extraction. ``r6_route`` was not judged further, since its die
 broke the specification's limit. The whole flow from the floorplan to the
-GDS took about 32 minutes.
+GDS took 27 minutes (07:50 to 08:18).
