@@ -1,5 +1,5 @@
 Layout after the AXI change: frozen outline and last repairs
-===========================================================
+============================================================
 
 Runs ``r6_route`` and ``r7_route`` in ``build/flow``: the flow from
 synthesis to the GDS (``make final``, 6 threads) on the RTL with the
