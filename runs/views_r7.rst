@@ -7,7 +7,10 @@ views of commit a55bf19 are its output, and the sign-off's rebuilt check
 passed 8 of 8 items on them (``signoff run signoff/lapidary_fxap.toml
 --only rebuilt -j 1 --out build/so6/rebuilt``). ``make views_faults``
 passed: the chain trace, the abstract check, the constraint comparison and
-the merge of the two corner sessions each failed on their faulty copy.
+the merge of the two corner sessions each failed on their faulty copy. In a
+clean clone of commit 52a752d, ``make final`` and then ``make views`` (3
+threads) rebuilt the layout and wrote views equal to the committed ones
+byte for byte (``git status`` clean in ``views/``).
 
 The abstract has the outline of ``r4_route`` (3329.28 x 2079.00 um) and the
 same pin plan: 114 pins on Metal2 on the north edge, 39 on Metal2 on the
