@@ -74,7 +74,9 @@ clk cycles of the acceptance of channel 5. sample_ready is low:
 * while rst_n is asserted or synchronized, and during the memory clear,
 * from the acceptance of channel 13 until the control sample's update has
   ended,
-* from an MBIST request until the memory clear after the test has ended.
+* from an MBIST request until the memory clear after the test has ended,
+* while a MEM_DATA_LO read is served between control samples or at the end
+  of an update (see the same-resource rules below).
 
 Words offered at those times wait. A word is never lost. A word with a bad
 channel (14 or more) or out of order is accepted and dropped, and counted.
@@ -174,6 +176,15 @@ MEM_DATA_LO read during a control sample             The read waits until the sa
                                                      or for the Gram bank until the update phase. Once
                                                      the memory is free, at most one write response
                                                      comes before the read data.
+MEM_DATA_LO read and channel 0 of the next sample    The read is served first. sample_ready stays low
+                                                     for the 6 clk cycles in which the bank is read and
+                                                     rises before axi_rvalid, however long you hold
+                                                     axi_rready low. A read that waited for a control
+                                                     sample is served as soon as the update has ended,
+                                                     and channel 0 is then accepted exactly 6 clk
+                                                     cycles later than without the read. A Gram read
+                                                     served at the end of the update phase adds up to
+                                                     5 clk cycles. A word waits for one read at most.
 Stream words during rst_n, the clear or MBIST        Not accepted; they wait.
 MBIST request during a control sample                Granted after that sample's update. No new sample is
                                                      started in between.
