@@ -55,6 +55,12 @@ $(eval $(call stage,eco,$(call db,eco_shift),slow fast))
 $(eval $(call stage,mend,$(call db,eco),slow fast))
 $(eval $(call stage,final,$(call db,mend),slow fast))
 
+# One SRAM layout for the stream, each shared cell checked equal and written once
+$(SRAM_GDS): scripts/gds_cells.py
+	mkdir -p $(dir $@)
+	$(KLAYOUT_PYTHON) scripts/gds_cells.py merge --out $@ $(filter-out %/sg13g2_stdcell.gds,$(KIT_GDS))
+$(call db,final): $(SRAM_GDS)
+
 # Report the placed design: timing by mode, densities, global route and pictures
 report: $(call db,dplace)
 	mkdir -p $(BUILD)/report
@@ -111,15 +117,18 @@ include tools/equiv.mk
 # Hand-off views of the routed block
 include flow/views.mk
 
-# Whole sign-off of the routed layout, then the project's own checks
-# Every check runs, and the target fails at the end if any of them failed.
+# Whole sign-off of the routed layout and its views, then the project's own checks
+# The views are built first and not copied, so the rebuilt check judges the committed views against
+# this layout. Every check runs, and the target fails at the end if any of them failed.
 # The constraints set no clock-path slew limit, so the slew check only reports.
 SIGNOFF_OUT ?= $(BUILD)/signoff
-OWN_CHECKS := check outline_check clock_tree_check clock_slew_check hold_buffers tm2_spacing \
+# SIGNOFF_ARGS adds options to the whole run, such as --record
+SIGNOFF_ARGS ?=
+OWN_CHECKS := check outline_check clock_tree_check clock_slew_check hold_buffers tm2_spacing gds_cells \
               scan_shift reset_xcheck mbist_tap_gate equiv
-signoff: $(call db,final)
+signoff: $(call db,final) built_views
 	status=0; \
-	$(SIGNOFF) run signoff/lapidary_fxap.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run signoff/lapidary_fxap.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	for target in $(OWN_CHECKS); do \
 	    echo "signoff: make $$target"; \
 	    $(MAKE) $$target SPEF_DIR=$(SIGNOFF_OUT)/parasitics NO_CLOCK_SLEW_LIMIT=1 \
@@ -143,6 +152,8 @@ ci:
 	$(call ci_step,$(MAKE) outline_check)
 	$(call ci_step,$(MAKE) hold_buffers)
 	$(call ci_step,$(MAKE) tm2_spacing)
+	$(call ci_step,$(MAKE) gds_cells)
+	$(call ci_step,$(MAKE) gds_cells_cases)
 	$(call ci_step,$(MAKE) layout_check_cases)
 	$(call ci_step,$(MAKE) early)
 	$(call ci_step,$(MAKE) equiv)

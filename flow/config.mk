@@ -17,7 +17,11 @@ export TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export RC_SETTINGS = $(PLATFORM_DIR)/setRC.tcl
 export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 export LAYER_MAP = $(PLATFORM_DIR)/sg13g2.lyt
-export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(PLATFORM_DIR)/gds/$(m).gds)
+# The kit's layouts. Its SRAM files share cells by name, so the stream takes one SRAM layout, made in
+# the build, in which each cell appears once (scripts/gds_cells.py merge; runs/gds_cells.rst).
+export KIT_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(PLATFORM_DIR)/gds/$(m).gds)
+export SRAM_GDS = $(BUILD)/sram/sram_macros.gds
+export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)
 # pads, bus holders and the platform's barred cells; delay cells are free for hold repair
 export DONT_USE = sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* \
                   sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp

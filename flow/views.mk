@@ -16,10 +16,14 @@ LIBERTY_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lapidary_fxap_$(co
 SDC_CHECKS = $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/check_$(mode).ok)
 COPIED_VIEWS = $(addprefix $(VIEWS_DIR)/,lapidary_fxap.gds lapidary_fxap.v lapidary_fxap_pg.v)
 
-.PHONY: views views_faults
+.PHONY: views built_views views_faults
 
-views: $(COPIED_VIEWS) $(VIEWS_DIR)/lapidary_fxap.lef $(SPEF_VIEWS) $(SDC_VIEWS) $(SDC_CHECKS) $(LIBERTY_VIEWS) \
-       $(VIEWS_DIR)/lapidary_fxap.def $(VIEWS_WORK)/axi_phase.ok
+# Build the views without copying them, so that the sign-off's rebuilt check compares the committed
+# views with this layout's
+built_views: $(COPIED_VIEWS) $(VIEWS_DIR)/lapidary_fxap.lef $(SPEF_VIEWS) $(SDC_VIEWS) $(SDC_CHECKS) \
+             $(LIBERTY_VIEWS) $(VIEWS_DIR)/lapidary_fxap.def $(VIEWS_WORK)/axi_phase.ok
+
+views: built_views
 	@echo "views: copying the LEF, Liberty and SDC views into $(COMMITTED_VIEWS)/"
 	mkdir -p $(COMMITTED_VIEWS)
 	cp $(VIEWS_DIR)/lapidary_fxap.lef $(LIBERTY_VIEWS) $(SDC_VIEWS) $(COMMITTED_VIEWS)/

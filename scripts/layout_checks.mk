@@ -24,7 +24,7 @@ CLOCK_CHECK = python3 scripts/clock_tree_check.py --def $(DEF) --lef $(TECH_LEF)
     --lib slow $(SLOW_LIBS) --lib typ $(TYP_LIBS) --lib fast $(FAST_LIBS) $(CLOCK_PARASITICS) \
     --tool '$(LAYOUT_CHECK_RUN)' --jobs $(LAYOUT_CHECK_JOBS)
 
-.PHONY: clock_tree_check clock_slew_check hold_buffers tm2_spacing outline_check layout_checks layout_check_cases unit_report unit_report_case
+.PHONY: clock_tree_check clock_slew_check hold_buffers tm2_spacing gds_cells gds_cells_cases outline_check layout_checks layout_check_cases unit_report unit_report_case
 
 # Clock insertion and skew in every mode and corner
 clock_tree_check:
@@ -45,13 +45,44 @@ hold_buffers:
 tm2_spacing:
 	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py --gds $(GDS)
 
+# Every cell of the GDS that a kit file holds has that file's shapes and instances on every layer
+GDS_TABLE := RM_IHPSG13_1P_BITKIT_CELL RM_IHPSG13_1P_CTRL RM_IHPSG13_1P_COLDRV13X8 $(MACROS)
+gds_cells:
+	$(KLAYOUT_PYTHON) scripts/gds_cells.py check --gds $(GDS) --table $(GDS_TABLE) -- $(KIT_GDS)
+
+# The same check on one instance of each SRAM streamed with the kit's files, as the stream took them
+# up to release 1.0 (it must fail), and with the merged SRAM layout (it must pass)
+GDS_CASES = $(LAYOUT_CHECKS)/gds_cases
+gds_cells_cases: $(SRAM_GDS)
+	mkdir -p $(GDS_CASES)/kit_files $(GDS_CASES)/merged
+	rm -f $(GDS_CASES)/spoiled_merge.gds
+	STAGE_DIR=$(GDS_CASES)/kit_files CELL_GDS="$(KIT_GDS)" $(LAYOUT_CHECK_RUN) tests/cases/gds/macros.tcl \
+	    > $(GDS_CASES)/kit_files/stream.log 2>&1 || { tail -20 $(GDS_CASES)/kit_files/stream.log; exit 1; }
+	STAGE_DIR=$(GDS_CASES)/merged $(LAYOUT_CHECK_RUN) tests/cases/gds/macros.tcl \
+	    > $(GDS_CASES)/merged/stream.log 2>&1 || { tail -20 $(GDS_CASES)/merged/stream.log; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/gds_cells.py check --gds $(GDS_CASES)/kit_files/lapidary_fxap.gds --show 3 \
+	    --table $(GDS_TABLE) -- $(KIT_GDS) > $(GDS_CASES)/kit_files.rpt 2>&1; status=$$?; cat $(GDS_CASES)/kit_files.rpt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: .* kit cells in .* differ' $(GDS_CASES)/kit_files.rpt; then \
+	    echo "gds_cells_cases: the kit files' stream fails, as it should"; \
+	else echo "gds_cells_cases: the kit files' stream exited with $$status, without the expected failure"; exit 1; fi
+	$(KLAYOUT_PYTHON) scripts/gds_cells.py check --gds $(GDS_CASES)/merged/lapidary_fxap.gds --table $(GDS_TABLE) -- $(KIT_GDS)
+	@echo "gds_cells_cases: the merged SRAM layout's stream passes"
+	$(KLAYOUT_PYTHON) tests/cases/gds/spoil.py $(word 3,$(KIT_GDS)) --cell RM_IHPSG13_1P_CTRL \
+	    --out $(GDS_CASES)/spoiled_ctrl.gds
+	$(KLAYOUT_PYTHON) scripts/gds_cells.py merge --out $(GDS_CASES)/spoiled_merge.gds $(word 2,$(KIT_GDS)) \
+	    $(GDS_CASES)/spoiled_ctrl.gds > $(GDS_CASES)/spoiled_merge.rpt 2>&1; status=$$?; cat $(GDS_CASES)/spoiled_merge.rpt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: RM_IHPSG13_1P_CTRL differs' $(GDS_CASES)/spoiled_merge.rpt \
+	    && [ ! -e $(GDS_CASES)/spoiled_merge.gds ]; then \
+	    echo "gds_cells_cases: the merge refuses a shared cell that differs, as it should"; \
+	else echo "gds_cells_cases: the merge exited with $$status on a shared cell that differs"; exit 1; fi
+
 # Outline, utilization, pins and macros of the routed layout
 outline_check:
 	python3 scripts/check_floorplan.py --stage final --def $(DEF) --netlist $(NETLIST) --config flow/config.mk \
 	    --lef $(CELL_LEF) $(MACRO_LEFS)
 
 layout_checks:
-	$(MAKE) -k clock_tree_check clock_slew_check hold_buffers tm2_spacing outline_check
+	$(MAKE) -k clock_tree_check clock_slew_check hold_buffers tm2_spacing gds_cells outline_check
 
 # Run each check on bad and good inputs
 # CASE_DEF is spoiled for the outline cases; the others are written from nothing.
