@@ -7,7 +7,9 @@ phases, resets in the middle of transfers, mode changes, and the area, timing
 and power budgets. Every finding below changed the plan. The last column
 names the testbench run, model test or layout run that shows the fault is
 gone. Findings R14 to R17 come from a second reading of the corrected plan.
-Findings R18 to R23 come from a reading of the routed layout and its results.
+Findings R18 to R23 come from a reading of the routed layout and its results,
+and R24 and R25 from the stream's cell counts and the first run of the kit's
+DRC deck on the block.
 Some of them changed the design or a check, and the others are answered by a
 measurement that is recorded with its run.
 
@@ -251,3 +253,26 @@ measurement that is recorded with its run.
        33 mm, and every unit meets setup where it is placed.
      - Placement run ``placement_units_r4``: wire length and slack by unit,
        recorded in the plan's section Units as placed.
+   * - R24
+     - The stream added the copies of every cell that the kit's three SRAM
+       files share, so each macro in the GDS flattened to about 100 times
+       its own shapes. Every flat operation on a macro, the DRC deck and the
+       chip-level checks of the integrator among them, paid for it.
+     - high
+     - The build merges the SRAM files into one layout, each shared cell once
+       after an XOR check that its copies are equal, and the stream takes
+       that layout.
+     - Own check ``make gds_cells`` on each stream, with its bad-input cases
+       (``runs/gds_cells.rst``).
+   * - R25
+     - The floorplan snapped each SRAM tier down to the row grid, so the
+       gap of 3.78 um planned between tiers 2 and 3 became 1.44 um. The
+       macros' n-wells reach their edges, and the kit's deck found 780
+       NW.b1 markers (p-well under 1.8 um between n-wells) along that gap.
+     - high
+     - A tier above a gap is raised by horizontal track pitches (0.42 um)
+       wherever the snap leaves less than 2.1 um. Tier 3 now sits 2.28 um
+       above tier 2, and tier 5 stays 5.22 um above tier 4. A raise by a whole
+       row moved the placement enough to lose 1.1 ns of setup (``r8_route``).
+     - The sign-off's drc check on the layout of ``r9_route``
+       (``runs/layout_r9.rst``).

@@ -57,6 +57,9 @@ export EAST_STRIP = 100
 export COLUMN_CHANNEL = 100
 export MACRO_HALO = 10
 export TIER_GAP = 3.78
+# least gap that the snap may leave between tiers stacked back to back: the kit's n-well spacing
+# (NW.b1, 1.8 um) and a margin
+export WELL_GAP = 2.1
 # bank:column+tier, tiers 1 to 6 from the south
 export MACRO_SLOTS = 0:A1 1:B1 2:C1 3:A2 4:B2 5:C2 13:A3 14:B3 15:C3 6:A4 7:B4 8:C4 \
                      9:A5 10:B5 11:C5 12:A6 16:B6 18:C6

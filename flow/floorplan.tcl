@@ -206,6 +206,17 @@ set tier_y(5) [expr {$tier_y(4) + $macro_height + $gap}]
 foreach tier {2 3 4 5} {
     set tier_y($tier) [snap $tier_y($tier) $core_y $row_height]
 }
+# Raise a tier by horizontal track pitches where the snap left less than WELL_GAP below it. The SRAMs'
+# n-wells reach their edges, and a narrower gap breaks the kit's n-well spacing rule (NW.b1, 1.8 um).
+# A raise of less than a row keeps the rows that the halo leaves free, and so the placement's region.
+foreach tier {3 5} {
+    set least [expr {$tier_y([expr {$tier - 1}]) + $macro_height + $::env(WELL_GAP)}]
+    while {$tier_y($tier) < $least - 1e-6} {
+        set tier_y($tier) [expr {$tier_y($tier) + 0.42}]
+    }
+    puts [format "floorplan: tier %d is %.2f um above tier %d" $tier \
+        [expr {$tier_y($tier) - $tier_y([expr {$tier - 1}]) - $macro_height}] [expr {$tier - 1}]]
+}
 foreach slot $::env(MACRO_SLOTS) {
     lassign [split $slot :] index place
     set column [string index $place 0]

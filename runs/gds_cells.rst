@@ -1,7 +1,7 @@
 SRAM cells in the stream
 ========================
 
-Run ``r8_final`` in ``build/flow``: the final stage of ``r7_route`` streamed
+Run ``r7_stream`` in ``build/flow``: the final stage of ``r7_route`` streamed
 again (``make final``, 6 threads), with one merged SRAM layout in place of
 the kit's three SRAM files. The database, netlists and parasitics are those
 of ``r7_route`` (final setup +0.057 ns and hold +0.028 ns, as before), so
@@ -51,7 +51,7 @@ Counts in the GDS of the final stage (shapes on all layers; flattened counts
 through the hierarchy):
 
 ==================================  ========================  ========================  ===================
-Cell                                Before (``r7_route``)     After (``r8_final``)      Kit file
+Cell                                Before (``r7_route``)     After (``r7_stream``)     Kit file
                                     shapes, instances, flat   shapes, instances, flat   shapes, inst., flat
 ==================================  ========================  ========================  ===================
 RM_IHPSG13_1P_BITKIT_CELL           72, 15, 1,350             24, 5, 134                24, 5, 134
