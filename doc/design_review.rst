@@ -240,9 +240,9 @@ measurement that is recorded with its run.
      - low
      - Keep the hold-buffer area under 2% of the cell area, and build one of
        R10's remedies if it passes 1.8%.
-     - Hold-buffer check on each routed layout. On ``r7_route`` 1,567 SRAM
-       input nets are behind a hold buffer, and the hold buffers take 1.573%
-       of the cell area, so no remedy was built.
+     - Hold-buffer check on each routed layout. On ``r9_route`` 1,574 SRAM
+       input nets are behind a hold buffer, and the hold buffers take 1.640%
+       of the cell area (1.573% on ``r7_route``), so no remedy was built.
    * - R23
      - The placement does not follow the plan's band table. The Gram and
        solve unit fills the west halves of bands 2 and 3 and the west strip,

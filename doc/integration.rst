@@ -28,8 +28,8 @@ Pins
 ----
 
 The 224 signal pins lie on the die edge as placed in the layout. The
-counts below were taken from the LEF abstract of run views_r7
-(``views/lapidary_fxap.lef``).
+counts below were taken from the LEF abstract of release 1.1
+(``views/lapidary_fxap.lef``, layout ``r9_route``).
 
 =======  =========  ====  ================================================================
 Edge     Layer      Pins  Ports
@@ -256,30 +256,31 @@ fast (1.32 V, -40 C).
 Results
 -------
 
-The figures of the released layout, run ``r7_route``, with the run that
-produced each (``runs/signoff_checks_r7.rst``, ``runs/views_r7.rst``).
+The figures of the released layout, ``r9_route``, come from the whole
+sign-off run ``signoff_r9`` and the own checks that followed it
+(``runs/signoff_r9.rst``).
 
 =================================================  =====================================  ==========  ============
 Figure                                             Value                                  Limit       Run
 =================================================  =====================================  ==========  ============
-Setup / hold slack, four modes, three corners      +0.063 / +0.028 ns                     0           timing
-Clock insertion / skew, slow                       2.737 / 0.450 ns                       3.0 / 0.6   own_r7
-Clock insertion / skew, typical                    1.795 / 0.294 ns                       3.0 / 0.6   own_r7
-Clock insertion / skew, fast                       1.253 / 0.220 ns                       3.0 / 0.6   own_r7
-Clock insertion / skew, capture, slow              2.737 / 0.266 ns                       3.0 / 0.6   own_r7
-Worst clock slew, slow                             0.306 ns                               none set    own_r7
-Worst clock-pin slew, typical                      54.9 ps                                150 ps      timing
-Mean clk arrival at the port registers, slow /     2.449 / 1.096 ns                       \-          timing
+Setup / hold slack, four modes, three corners      +0.036 / +0.048 ns                     0           slack
+Clock insertion / skew, slow                       2.827 / 0.481 ns                       3.0 / 0.6   own
+Clock insertion / skew, typical                    1.862 / 0.335 ns                       3.0 / 0.6   own
+Clock insertion / skew, fast                       1.301 / 0.246 ns                       3.0 / 0.6   own
+Clock insertion / skew, capture, slow              2.827 / 0.317 ns                       3.0 / 0.6   own
+Worst clock slew, slow                             0.278 ns                               none set    own
+Worst clock-pin slew, typical                      55.6 ps                                150 ps      clocks
+Mean clk arrival at the port registers, slow /     2.515 / 1.134 ns                       \-          clocks
 fast
-Port skew at the slow corner, clk / axi_clk / tck  0.095 / 0.029 / 0.017 ns               0.5 / 0.5   timing
+Port skew at the slow corner, clk / axi_clk / tck  0.066 / 0.059 / 0.008 ns               0.5 / 0.5   clocks
                                                                                           / 1.5
-Scan chain lengths                                 1,072 flops (chains 5, 10 and 15),     \-          views_r7
+Scan chain lengths                                 1,072 flops (chains 5, 10 and 15),     \-          own
                                                    1,071 (the other 13), 17,139 in all
-Lockup latches                                     20: 3 in chain 0, 4 in 14, 13 in 15    \-          views_r7
-MBIST through the TAP, START to DONE, clean /      10,348 / 10,355 clk cycles             50,000      own_r7
+Lockup latches                                     20: 3 in chain 0, 4 in 14, 13 in 15    \-          own
+MBIST through the TAP, START to DONE, clean /      10,348 / 10,355 clk cycles             50,000      own
 FAIL_INJECT
-Update-phase power, typical                        129.2 mW                               \-          power
-Static IR drop, VDD / VSS                          0.645% / 1.039%                        1.6%        power
+Update-phase power, typical                        128.4 mW                               \-          power
+Static IR drop, VDD / VSS                          0.637% / 1.043%                        1.6%        ir
 =================================================  =====================================  ==========  ============
 
 The clock insertion and skew come from the project's clock check on the
@@ -289,9 +290,9 @@ sign-off's clocks check. mbist and shift give the func figures.
 Open items
 ----------
 
-* The clock tree is the tree builder's own. Its insertion, 2.737 ns at the
-  slow corner, follows the placement: it was 2.937 ns on the layout before
-  the AXI change. A hand-built trunk with an H-tree came out later than the
+* The clock tree is the tree builder's own. Its insertion, 2.827 ns at the
+  slow corner, follows the placement: it was 2.737 ns on the layout of
+  release 1.0 and 2.937 ns on the layout before the AXI change. A hand-built trunk with an H-tree came out later than the
   builder's tree (run record Clock tree r5).
 * The timing models leave out exceptions with ``-through`` or ``-to``, so
   the bounds on the crossings between tck and clk are missing from them and
@@ -305,8 +306,6 @@ Open items
   models have not been compared with flat timing of a top.
 * antinoise_data[31:18] share one constant net, which LEF cannot state, so
   an antenna check at the top can miss a violation on them.
-* While a MEM_DATA_LO read is fetched from a bank, sample_ready is held low
-  before channel 0. The interface description does not list this case.
 * rst_n during a memory test drops A_BIST_EN without park cycles. The
   memory clear after the release repairs any word this corrupts.
 * The test enables of the 19 macro clock gates are not tested by scan,

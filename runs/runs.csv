@@ -14,4 +14,8 @@ r5_trunk,2026-12-25,9333190,cts,8,,,-0.170,-0.170,0.100,,,build/flow in the cloc
 r5_route,2026-12-25,b4a2136,final,8,131383,2274949,-0.798,-48.404,0.046,,2,build/flow in the clock worktree; tree of inverter pairs; clock insertion 2.397 ns and skew 0.491 ns at slow on the flow's SPEFs; 2 Metal2 markers and 1 antenna violation left; setup not closed so the flow keeps the r4 cells
 r6_route,2026-12-25,3c70879,final,8,132948,2274205,0.036,0.000,0.010,0,1,build/flow; first layout with the AXI read-turn change; die grew to 3333.12 x 2082.78 um (6942156 um2) over the specification's 6930000; 5 antenna violations on port nets and 1 Metal2 spacing marker at bank 17 left; setup on the slow reading and hold on the fast reading at final; runs/layout_r7.rst
 r7_route,2026-12-25,26e32e0,final,8,132074,2258035,0.057,0.000,0.028,0,0,build/flow; frozen outline 3329.28 x 2079.00 um; mend stage: 10 diodes and 2 stub edits at bank 17; 0 antenna violations and 0 markers; setup on the slow reading and hold on the fast reading at final; hold buffers 1.573% of cell area on 1567 SRAM nets; runs/layout_r7.rst
-r7_checks,2026-12-25,26e32e0,signoff,8,132074,2258035,0.063,0.000,0.028,0,,build/flow; every sign-off check in groups with --only (runs/signoff_checks_r7.rst): all pass but drc, stopped unfinished after 2 h 50 min; lvs 12 of 12 in 90 min; setup and hold are the sign-off's slack check over 4 modes and 3 corners; power 129.2 mW; IR 0.645% / 1.039%; clock insertion 2.737 ns skew 0.450 ns at slow
+r7_checks,2026-12-25,26e32e0,signoff,8,132074,2258035,0.063,0.000,0.028,0,,"build/flow; every sign-off check in groups with --only (runs/signoff_checks_r7.rst): all pass but drc, stopped unfinished after 2 h 50 min; lvs 12 of 12 in 90 min; setup and hold are the sign-off's slack check over 4 modes and 3 corners; power 129.2 mW; IR 0.645% / 1.039%; clock insertion 2.737 ns skew 0.450 ns at slow"
+r7_stream,2026-12-25,33f9d1d,final,8,132074,2258035,0.057,0.000,0.028,0,0,build/flow; final stage of r7_route streamed again with the merged SRAM layout; gds_cells 219 cells match (r7_route: 144 of 269 differ); drc on it: 780 NW.b1 markers in the 1.44 um gap between tiers 2 and 3; lvs 12 of 12 in 1328 s; runs/gds_cells.rst
+r8_route,2026-12-25,33f9d1d,final,8,,,-1.085,-23.635,0.041,,,build/flow; tier 3 raised by a row (gap 5.22 um); old routed repair made no setup round; 3 markers at final; not judged further; runs/layout_r9.rst
+r9_route,2026-12-25,0110e06,final,8,132502,2263638,0.035,0.000,0.050,0,0,build/flow; tier 3 raised by two track pitches (gap 2.28 um); routed repair with setup rounds (tools commit 22a9ea6); 0 markers and 0 antenna violations; setup on the slow reading and hold on the fast reading at final; hold buffers 1.640% on 1574 SRAM nets; runs/layout_r9.rst
+signoff_r9,2026-12-25,ee041b2,signoff,8,132502,2263638,0.036,0.000,0.048,0,0,build/flow/signoff; whole make signoff: SIGNOFF PASS (30 passed; frozen levels faults record N/A) in 51 min 18 s then every own check passed (58 min 27 s in all); drc 0 markers; power 128.4 mW; IR 0.637% / 1.043%; clock insertion 2.827 ns skew 0.481 ns at slow; runs/signoff_r9.rst
