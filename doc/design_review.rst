@@ -255,9 +255,9 @@ measurement that is recorded with its run.
        recorded in the plan's section Units as placed.
    * - R24
      - The stream added the copies of every cell that the kit's three SRAM
-       files share, so each macro in the GDS flattened to about 100 times
-       its own shapes. Every flat operation on a macro, the DRC deck and the
-       chip-level checks of the integrator among them, paid for it.
+       files share, so each macro in the GDS flattened to 79 to 150 times
+       its own shapes. Every flat operation on a macro, the DRC deck and
+       the chip-level checks of the integrator among them, paid for it.
      - high
      - The build merges the SRAM files into one layout, each shared cell once
        after an XOR check that its copies are equal, and the stream takes

@@ -16,8 +16,8 @@ sum of every file's copy. The kit's three SRAM files share 134 cell names
 drivers, and the vias inside them), so each shared cell held its shapes and
 instances two or three times over, and the stacking multiplied down the
 hierarchy. The masks were unchanged, which is why LVS passed and the macros
-still read as the kit's. Every flat operation on a macro paid about a
-hundred times over, and the DRC check of the sign-off did not get past its
+still read as the kit's. Every flat operation on a macro paid 79 to 150
+times over, and the DRC check of the sign-off did not get past its
 comparison of the GDS with the database in 2 h 50 min.
 
 Fix

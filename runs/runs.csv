@@ -19,3 +19,4 @@ r7_stream,2026-12-25,33f9d1d,final,8,132074,2258035,0.057,0.000,0.028,0,0,build/
 r8_route,2026-12-25,33f9d1d,final,8,,,-1.085,-23.635,0.041,,,build/flow; tier 3 raised by a row (gap 5.22 um); old routed repair made no setup round; 3 markers at final; not judged further; runs/layout_r9.rst
 r9_route,2026-12-25,0110e06,final,8,132502,2263638,0.035,0.000,0.050,0,0,build/flow; tier 3 raised by two track pitches (gap 2.28 um); routed repair with setup rounds (tools commit 22a9ea6); 0 markers and 0 antenna violations; setup on the slow reading and hold on the fast reading at final; hold buffers 1.640% on 1574 SRAM nets; runs/layout_r9.rst
 signoff_r9,2026-12-25,ee041b2,signoff,8,132502,2263638,0.036,0.000,0.048,0,0,build/flow/signoff; whole make signoff: SIGNOFF PASS (30 passed; frozen levels faults record N/A) in 51 min 18 s then every own check passed (58 min 27 s in all); drc 0 markers; power 128.4 mW; IR 0.637% / 1.043%; clock insertion 2.827 ns skew 0.481 ns at slow; runs/signoff_r9.rst
+release_r9,2026-12-25,ee041b2,signoff,8,132502,2263638,0.036,0.000,0.048,0,0,build/flow/signoff_release; signoff --release whole on the files of signoff_r9: SIGNOFF PASS (31 passed; frozen levels faults N/A) in 50 min 43 s; record 25 of 25 figures within tolerance; runs/signoff_r9.rst
