@@ -43,23 +43,18 @@ Both new layouts missed setup after the routed repair: ``r8_route`` by
 broadcast of expected and write data to the banks and a few lane and Gram
 paths. Their repeaters from placement are weak cells on long wires (a
 ``sg13g2_buf_1`` driving 0.216 pF with a 1.36 ns slew). The routed repair
-left them alone. Its log showed why: while any slew or load limit is broken
-the repair spends each round on the limits, and the 1,200 A_DOUT pins of the
-SRAMs carry a load limit of 6.4e-14 pF in the kit's Liberty, which no wire
-meets. Every round was undone, and no setup round was made::
-
-    [INFO RCX-0912] Round 3 undone: what it won weighs less than what it lost in total slack, hold or limits: setup slack -0.778, ...
-    [INFO RCX-0970] The rounds end short of the target (setup, limits), since round 3 was undone.
-
-With the limits left out of the setup passes, the repair still made no
-round, since a miss of several percent of the period was "too far from its
-target for new wires to pay"::
-
-    [INFO RCX-0970] The rounds end short of the target (setup), since setup is too far from its target for new wires to pay. -all_gains makes rounds for any gain.
+left them alone. Its log showed why (the excerpts are in ``tools/README.rst``,
+section Routed repair): while any slew or load limit is broken the repair
+spends each round on the limits, and the 1,200 A_DOUT pins of the SRAMs
+carry a load limit of 6.4e-14 pF in the kit's Liberty, which no wire meets.
+Every round was undone, and no setup round was made. With the limits left
+out of the setup passes, the repair still made no round, since it judged a
+miss of several percent of the period too far from its target for new
+wires to pay.
 
 The routed repair (``tools/hooks/eco_repair.tcl``) now runs its two setup
 passes without the limits and with rounds for any gain, and a fourth pass
-for the limits, which the tool keeps only if it gains. ``r7_route`` met
+for the limits, which the repair keeps only if it gains. ``r7_route`` met
 setup without these rounds because its placement did.
 
 Results
