@@ -12,7 +12,9 @@ export PNR_THREADS
 export SYNTH_THREADS
 
 comma := ,
-STAGES := floorplan pdn scan place stitch dplace cts grt route eco_shift eco mend final
+# The released layout is the tie-cell ECO on the final stage's database
+RELEASE = $(BUILD)/tie_eco
+STAGES := floorplan pdn scan place stitch dplace cts grt route eco_shift eco mend final tie_eco
 db = $(BUILD)/$(1)/lapidary_fxap.odb
 
 .PHONY: synth $(STAGES) early report pictures readings check signoff ci clean
@@ -54,12 +56,13 @@ $(eval $(call stage,eco_shift,$(call db,route),slow fast,eco,constraints/shift.s
 $(eval $(call stage,eco,$(call db,eco_shift),slow fast))
 $(eval $(call stage,mend,$(call db,eco),slow fast))
 $(eval $(call stage,final,$(call db,mend),slow fast))
+$(eval $(call stage,tie_eco,$(call db,final),slow fast))
 
 # One SRAM layout for the stream, each shared cell checked equal and written once
 $(SRAM_GDS): scripts/gds_cells.py
 	mkdir -p $(dir $@)
 	$(KLAYOUT_PYTHON) scripts/gds_cells.py merge --out $@ $(filter-out %/sg13g2_stdcell.gds,$(KIT_GDS))
-$(call db,final): $(SRAM_GDS)
+$(call db,final) $(call db,tie_eco): $(SRAM_GDS)
 
 # Report the placed design: timing by mode, densities, global route and pictures
 report: $(call db,dplace)
@@ -80,22 +83,22 @@ report: $(call db,dplace)
 	    --congestion-png $(BUILD)/report/congestion_map.png
 
 # Pictures of the routed layout and of the global-route congestion
-pictures: $(call db,final)
+pictures: $(RELEASE)/lapidary_fxap.odb
 	mkdir -p $(BUILD)/pictures
-	STAGE_DIR=$(BUILD)/pictures PICTURE_WIDTH=900 PICTURE_DEF=$(BUILD)/final/lapidary_fxap.def PICTURE_NAME=routed \
+	STAGE_DIR=$(BUILD)/pictures PICTURE_WIDTH=900 PICTURE_DEF=$(RELEASE)/lapidary_fxap.def PICTURE_NAME=routed \
 	    $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/pictures/picture.log 2>&1 || (tail -20 $(BUILD)/pictures/picture.log; exit 1)
-	python3 flow/layout_map.py --def $(BUILD)/final/lapidary_fxap.def --lef $(CELL_LEF) $(MACRO_LEFS) \
+	python3 flow/layout_map.py --def $(RELEASE)/lapidary_fxap.def --lef $(CELL_LEF) $(MACRO_LEFS) \
 	    --congestion $(BUILD)/grt/congestion.rpt --placed $(BUILD)/pictures/routed_map.png \
 	    --congestion-png $(BUILD)/pictures/congestion_map.png
 
 # Compare the flow's readings of the routed layout with the sign-off's extraction (runs/eco_r4.rst)
 # READINGS_SPEF_DIR is a sign-off parasitics folder; without it only the flow's readings are taken.
 READINGS_SPEF_DIR ?=
-readings: $(call db,final)
+readings: $(RELEASE)/lapidary_fxap.odb
 	for corner in slow fast; do \
 	    for reading in nominal reading $(if $(READINGS_SPEF_DIR),spef); do \
 	        dir=$(BUILD)/readings/$${reading}_$$corner; mkdir -p $$dir; \
-	        STAGE_DIR=$$dir INPUT_DB=$(call db,final) READING=$$reading READING_CORNER=$$corner \
+	        STAGE_DIR=$$dir INPUT_DB=$(RELEASE)/lapidary_fxap.odb READING=$$reading READING_CORNER=$$corner \
 	            READING_SPEF="$(if $(READINGS_SPEF_DIR),$$(ls $(READINGS_SPEF_DIR)/$${corner}_*.spef))" \
 	            $(PNR_RUN) flow/compare_readings.tcl > $$dir/readings.log 2>&1 || { tail -20 $$dir/readings.log; exit 1; }; \
 	        grep '^readings:' $$dir/readings.log; \
@@ -117,18 +120,19 @@ include tools/equiv.mk
 # Hand-off views of the routed block
 include flow/views.mk
 
-# Whole sign-off of the routed layout and its views, then the project's own checks
+# Whole sign-off of the released layout and its views, then the project's own checks
 # The views are built first and not copied, so the rebuilt check judges the committed views against
 # this layout. Every check runs, and the target fails at the end if any of them failed.
 # The constraints set no clock-path slew limit, so the slew check only reports.
 SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_CONFIG ?= signoff/lapidary_fxap_eco.toml
 # SIGNOFF_ARGS adds options to the whole run, such as --record
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check outline_check clock_tree_check clock_slew_check hold_buffers tm2_spacing gds_cells \
-              scan_shift reset_xcheck mbist_tap_gate equiv
-signoff: $(call db,final) built_views
+              port_nets scan_shift reset_xcheck mbist_tap_gate equiv
+signoff: $(RELEASE)/lapidary_fxap.odb built_views
 	status=0; \
-	$(SIGNOFF) run signoff/lapidary_fxap.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	for target in $(OWN_CHECKS); do \
 	    echo "signoff: make $$target"; \
 	    $(MAKE) $$target SPEF_DIR=$(SIGNOFF_OUT)/parasitics NO_CLOCK_SLEW_LIMIT=1 \
@@ -148,12 +152,15 @@ ci:
 	$(call ci_step,$(SIGNOFF) run signoff/lapidary_fxap.toml -j $(SIGNOFF_CORES) --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out build/ci_function)
 	$(call ci_step,$(MAKE) synth SYNTH_THREADS=$(CI_THREADS))
 	$(call ci_step,$(MAKE) final PNR_THREADS=$(CI_THREADS))
+	$(call ci_step,$(MAKE) tie_eco PNR_THREADS=$(CI_THREADS))
 	$(call ci_step,$(MAKE) check PNR_THREADS=$(CI_THREADS))
 	$(call ci_step,$(MAKE) outline_check)
 	$(call ci_step,$(MAKE) hold_buffers)
 	$(call ci_step,$(MAKE) tm2_spacing)
 	$(call ci_step,$(MAKE) gds_cells)
 	$(call ci_step,$(MAKE) gds_cells_cases)
+	$(call ci_step,$(MAKE) port_nets)
+	$(call ci_step,$(MAKE) port_nets_case)
 	$(call ci_step,$(MAKE) layout_check_cases)
 	$(call ci_step,$(MAKE) early)
 	$(call ci_step,$(MAKE) equiv)

@@ -127,6 +127,12 @@ export ROUTE_ITERATIONS = 64
 # Nets within this many microns of a marker are routed again with its own (flow/mend.tcl)
 export MEND_REACH = 4
 
+# Constant outputs
+# The ECO after the final stage gives each output port that shares a tie cell's net a tie cell of its
+# own, in the free filler run nearest its pin, looking this many microns around the pins. The pins
+# lie on the die edge, 66.72 um outside the core on the west and east.
+export TIE_REACH = 100
+
 # Repair on the routed layout
 # The sign-off extracts with the kit's nominal rules and the technology LEF's cut resistances, which
 # the database does not take from the LEF, and reads 1.12 times the capacitance at the slow corner and

@@ -1,8 +1,8 @@
 # Hand-off views of the routed block
 
-# Each rule depends on the final stage's DEF, GDS or netlists, which have no rule of their own, and
+# Each rule depends on the released stage's DEF, GDS or netlists, which have no rule of their own, and
 # never on its database, whose rule would rebuild the layout. The stage writes them all together.
-FINAL_DIR = $(BUILD)/final
+FINAL_DIR = $(RELEASE)
 VIEWS_DIR = $(BUILD)/../views
 VIEWS_WORK = $(BUILD)/views
 VIEW_MODES = func mbist shift capture

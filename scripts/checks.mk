@@ -4,7 +4,7 @@ include tools/sim.mk
 
 # Check the final netlist unless NETLIST is given on the command line
 # The root Makefile sets and exports NETLIST for the synthesized netlist, which has no scan chains.
-GATE_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(BUILD)/final/lapidary_fxap.v)
+GATE_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(RELEASE)/lapidary_fxap.v)
 GATE_WORK = $(BUILD)/gate
 
 SCAN_SHIFT_ARGS = --chains $(SCAN_CHAINS) --spread $(CHAIN_SPREAD) --unscanned-clock tap_tck

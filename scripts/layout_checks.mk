@@ -4,8 +4,8 @@
 # SPEF_DIR holds one SPEF a corner, named after the corner (the sign-off's parasitics folder). SPEF
 # names one file for every corner instead, and ESTIMATE_RC falls back to placement estimates on a
 # layout that has no extraction yet.
-DEF ?= $(BUILD)/final/lapidary_fxap.def
-GDS ?= $(BUILD)/final/lapidary_fxap.gds
+DEF ?= $(RELEASE)/lapidary_fxap.def
+GDS ?= $(RELEASE)/lapidary_fxap.gds
 SPEF_DIR ?=
 SPEF ?=
 ESTIMATE_RC ?=
@@ -24,7 +24,8 @@ CLOCK_CHECK = python3 scripts/clock_tree_check.py --def $(DEF) --lef $(TECH_LEF)
     --lib slow $(SLOW_LIBS) --lib typ $(TYP_LIBS) --lib fast $(FAST_LIBS) $(CLOCK_PARASITICS) \
     --tool '$(LAYOUT_CHECK_RUN)' --jobs $(LAYOUT_CHECK_JOBS)
 
-.PHONY: clock_tree_check clock_slew_check hold_buffers tm2_spacing gds_cells gds_cells_cases outline_check layout_checks layout_check_cases unit_report unit_report_case
+.PHONY: clock_tree_check clock_slew_check hold_buffers tm2_spacing gds_cells gds_cells_cases port_nets port_nets_case \
+        outline_check layout_checks layout_check_cases unit_report unit_report_case
 
 # Clock insertion and skew in every mode and corner
 clock_tree_check:
@@ -76,13 +77,27 @@ gds_cells_cases: $(SRAM_GDS)
 	    echo "gds_cells_cases: the merge refuses a shared cell that differs, as it should"; \
 	else echo "gds_cells_cases: the merge exited with $$status on a shared cell that differs"; exit 1; fi
 
+# No two ports on one net
+port_nets:
+	python3 scripts/port_nets.py $(DEF)
+
+# The same check on the final stage's DEF, whose constant outputs share one tie cell's net
+# (it must fail)
+port_nets_case: $(BUILD)/final/lapidary_fxap.odb
+	mkdir -p $(LAYOUT_CHECKS)
+	python3 scripts/port_nets.py $(BUILD)/final/lapidary_fxap.def > $(LAYOUT_CHECKS)/port_nets_case.rpt 2>&1; \
+	    status=$$?; cat $(LAYOUT_CHECKS)/port_nets_case.rpt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: 1 nets join more than one port' $(LAYOUT_CHECKS)/port_nets_case.rpt; then \
+	    echo "port_nets_case: the final stage's DEF fails, as it should"; \
+	else echo "port_nets_case: the check exited with $$status on the final stage's DEF, without the expected failure"; exit 1; fi
+
 # Outline, utilization, pins and macros of the routed layout
 outline_check:
 	python3 scripts/check_floorplan.py --stage final --def $(DEF) --netlist $(NETLIST) --config flow/config.mk \
 	    --lef $(CELL_LEF) $(MACRO_LEFS)
 
 layout_checks:
-	$(MAKE) -k clock_tree_check clock_slew_check hold_buffers tm2_spacing gds_cells outline_check
+	$(MAKE) -k clock_tree_check clock_slew_check hold_buffers tm2_spacing gds_cells port_nets outline_check
 
 # Run each check on bad and good inputs
 # CASE_DEF is spoiled for the outline cases; the others are written from nothing.
@@ -93,7 +108,7 @@ layout_check_cases:
 
 # Placement, wiring and setup slack by unit
 # UNIT_LAYOUT is a final stage folder with the DEF, the database and the slow reading's SPEF.
-UNIT_LAYOUT ?= $(BUILD)/final
+UNIT_LAYOUT ?= $(RELEASE)
 UNIT_SDC ?= constraints/func.sdc
 UNIT_REPORT ?= $(LAYOUT_CHECKS)/units
 unit_report:
