@@ -9,9 +9,9 @@ EQUIV_BUDGET ?= 600
 EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_STAGES ?= $(BUILD)/synth/stages
 
-# Take the netlist of the final stage unless NETLIST is given on the command line
+# Take the netlist of the released layout unless NETLIST is given on the command line
 # The root Makefile already uses NETLIST, from the environment too, for the synthesized netlist.
-EQUIV_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(BUILD)/final/$(EQUIV_TOP).v)
+EQUIV_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(RELEASE)/$(EQUIV_TOP).v)
 
 EQUIV_RUN = tools/equiv/run.sh --top $(EQUIV_TOP) --stages $(EQUIV_STAGES) --lanes $(LANES) \
     --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET) $(foreach lib,$(SLOW_LIBS),--lib $(lib))
