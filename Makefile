@@ -86,6 +86,7 @@ report: $(call db,dplace)
 pictures: $(RELEASE)/lapidary_fxap.odb
 	mkdir -p $(BUILD)/pictures
 	STAGE_DIR=$(BUILD)/pictures PICTURE_WIDTH=900 PICTURE_DEF=$(RELEASE)/lapidary_fxap.def PICTURE_NAME=routed \
+	    PICTURE_ZOOM="3200 1760 3329.28 1820 constant_outputs" \
 	    $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/pictures/picture.log 2>&1 || (tail -20 $(BUILD)/pictures/picture.log; exit 1)
 	python3 flow/layout_map.py --def $(RELEASE)/lapidary_fxap.def --lef $(CELL_LEF) $(MACRO_LEFS) \
 	    --congestion $(BUILD)/grt/congestion.rpt --placed $(BUILD)/pictures/routed_map.png \

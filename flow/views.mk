@@ -39,12 +39,12 @@ $(COPIED_VIEWS): $(VIEWS_DIR)/%: $(FINAL_DIR)/% | $(VIEWS_DIR)
 
 # Write the abstract, then check it against the outline and the sign-off's supply taps
 $(VIEWS_DIR)/lapidary_fxap.lef: $(FINAL_DIR)/lapidary_fxap.def flow/views_lef.tcl scripts/views.py \
-                                signoff/lapidary_fxap.toml | $(VIEWS_DIR) $(VIEWS_WORK)
+                                signoff/block.toml | $(VIEWS_DIR) $(VIEWS_WORK)
 	@echo "views: writing the LEF abstract"
 	VIEW_LEF=$(VIEWS_WORK)/abstract.lef $(VIEW_RUN) flow/views_lef.tcl > $(VIEWS_WORK)/lef.log 2>&1 \
 	    || (tail -20 $(VIEWS_WORK)/lef.log; exit 1)
 	python3 scripts/views.py --drop "$(WRITER_STAMP)" lef $(VIEWS_WORK)/abstract.lef $@ \
-	    --settings signoff/lapidary_fxap.toml
+	    --settings signoff/block.toml
 
 # Extract once as the sign-off does, and scale the capacitance unit for slow and fast
 SPEF_SCALE_slow = $(SLOW_CAP_SCALE)
@@ -160,10 +160,10 @@ views_faults: $(VIEWS_DIR)/lapidary_fxap.lef $(VIEWS_WORK)/check_func.ok
 	    --table $(FAULT_WORK)/cut_scan.txt,cut_scan,^FAIL: chain [0-9]+ is cut after)
 	python3 tests/cases/view_faults.py top-metal2 $(VIEWS_WORK)/abstract.lef $(FAULT_WORK)/top_metal2.lef
 	$(call view_fault,python3 scripts/views.py lef $(FAULT_WORK)/top_metal2.lef $(FAULT_WORK)/top_metal2_out.lef \
-	    --settings signoff/lapidary_fxap.toml,top_metal2,^FAIL: .*TopMetal2)
+	    --settings signoff/block.toml,top_metal2,^FAIL: .*TopMetal2)
 	python3 tests/cases/view_faults.py move-supply $(VIEWS_WORK)/abstract.lef $(FAULT_WORK)/move_supply.lef
 	$(call view_fault,python3 scripts/views.py lef $(FAULT_WORK)/move_supply.lef $(FAULT_WORK)/move_supply_out.lef \
-	    --settings signoff/lapidary_fxap.toml,move_supply,^FAIL: VDD pins at)
+	    --settings signoff/block.toml,move_supply,^FAIL: VDD pins at)
 	python3 tests/cases/view_faults.py drop-output-delay $(VIEWS_DIR)/lapidary_fxap_func.sdc $(FAULT_WORK)/func.sdc
 	STAGE_CORNERS=fast CHECK_SDC=$(FAULT_WORK)/func.sdc CHECK_REPORT=$(FAULT_WORK)/check_func.rpt \
 	    VIEW_NETLIST=$(FINAL_DIR)/lapidary_fxap.v $(VIEW_RUN) flow/views_check_sdc.tcl > $(FAULT_WORK)/check_func.log 2>&1
