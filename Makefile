@@ -117,6 +117,7 @@ early: $(call db,dplace)
 include scripts/checks.mk
 include scripts/layout_checks.mk
 include tools/equiv.mk
+include scripts/sram_power.mk
 
 # Hand-off views of the routed block
 include flow/views.mk
@@ -170,6 +171,8 @@ ci:
 	$(call ci_step,$(MAKE) reset_xcheck)
 	$(call ci_step,$(MAKE) mbist_tap_gate)
 	$(call ci_step,$(MAKE) gate_faults)
+	$(call ci_step,$(MAKE) sram_power)
+	$(call ci_step,$(MAKE) sram_power_cases)
 
 clean:
 	rm -rf $(BUILD)

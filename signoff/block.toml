@@ -101,3 +101,11 @@ sources.VDD = [["TopMetal1", 599.360, 10.000], ["TopMetal1", 1664.640, 10.000], 
                ["TopMetal1", 599.360, 2069.000], ["TopMetal1", 1664.640, 2069.000], ["TopMetal1", 2729.920, 2069.000]]
 sources.VSS = [["TopMetal1", 599.360, 28.000], ["TopMetal1", 1664.640, 28.000], ["TopMetal1", 2729.920, 28.000],
                ["TopMetal1", 599.360, 2051.000], ["TopMetal1", 1664.640, 2051.000], ["TopMetal1", 2729.920, 2051.000]]
+
+# Access power of the SRAMs, which the analysis of their clock pins leaves out
+# Each figure is the worst instance of that macro on the update window of the workload, from counted
+# accesses and the typical Liberty's energy per read and write (make sram_power, runs/sram_power.rst).
+# It is added to every instance of the macro. These are estimates.
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.394
+macro_mw.RM_IHPSG13_1P_256x48_c2_bm_bist = 0.600
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 0.046
