@@ -119,8 +119,9 @@ include scripts/layout_checks.mk
 include tools/equiv.mk
 include scripts/sram_power.mk
 
-# Hand-off views of the routed block
+# Hand-off views of the routed block, and a test top that reads them
 include flow/views.mk
+include top/top.mk
 
 # Whole sign-off of the released layout and its views, then the project's own checks
 # The views are built first and not copied, so the rebuilt check judges the committed views against
@@ -131,7 +132,7 @@ SIGNOFF_CONFIG ?= signoff/lapidary_fxap_eco.toml
 # SIGNOFF_ARGS adds options to the whole run, such as --record
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check outline_check clock_tree_check clock_slew_check hold_buffers tm2_spacing gds_cells \
-              port_nets scan_shift reset_xcheck mbist_tap_gate equiv
+              port_nets scan_shift reset_xcheck mbist_tap_gate equiv top_views
 signoff: $(RELEASE)/lapidary_fxap.odb built_views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
@@ -173,6 +174,10 @@ ci:
 	$(call ci_step,$(MAKE) gate_faults)
 	$(call ci_step,$(MAKE) sram_power)
 	$(call ci_step,$(MAKE) sram_power_cases)
+	$(call ci_step,$(MAKE) built_views PNR_THREADS=$(CI_THREADS))
+	$(call ci_step,$(MAKE) views_faults PNR_THREADS=$(CI_THREADS))
+	$(call ci_step,$(MAKE) top_views)
+	$(call ci_step,$(MAKE) top_views_cases)
 
 clean:
 	rm -rf $(BUILD)

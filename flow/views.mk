@@ -12,7 +12,12 @@ VIEW_RUN = INPUT_DB=$(FINAL_DIR)/lapidary_fxap.odb VIEW_DIR=$(VIEWS_DIR) STAGE_D
 
 SPEF_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lapidary_fxap_$(corner).spef)
 SDC_VIEWS = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/lapidary_fxap_$(mode).sdc)
-LIBERTY_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lapidary_fxap_$(corner).lib)
+# func's models also serve mbist, whose port timing is the same; shift and capture get their own
+MODEL_MODES = func shift capture
+model_name = lapidary_fxap_$(if $(filter func,$(1)),,$(1)_)$(2)
+LIBERTY_VIEWS = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),\
+    $(VIEWS_DIR)/$(call model_name,$(mode),$(corner)).lib))
+VIEW_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 SDC_CHECKS = $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/check_$(mode).ok)
 COPIED_VIEWS = $(addprefix $(VIEWS_DIR)/,lapidary_fxap.gds lapidary_fxap.v lapidary_fxap_pg.v)
 
@@ -38,13 +43,16 @@ $(COPIED_VIEWS): $(VIEWS_DIR)/%: $(FINAL_DIR)/% | $(VIEWS_DIR)
 	cp $< $@
 
 # Write the abstract, then check it against the outline and the sign-off's supply taps
+# The writer merges the wires at the edge into obstruction bands that cover the signal pins, so
+# the pins are cut free by their layer's spacing, and the DEF shows that no other net's metal is
+# uncovered.
 $(VIEWS_DIR)/lapidary_fxap.lef: $(FINAL_DIR)/lapidary_fxap.def flow/views_lef.tcl scripts/views.py \
                                 signoff/block.toml | $(VIEWS_DIR) $(VIEWS_WORK)
 	@echo "views: writing the LEF abstract"
 	VIEW_LEF=$(VIEWS_WORK)/abstract.lef $(VIEW_RUN) flow/views_lef.tcl > $(VIEWS_WORK)/lef.log 2>&1 \
 	    || (tail -20 $(VIEWS_WORK)/lef.log; exit 1)
 	python3 scripts/views.py --drop "$(WRITER_STAMP)" lef $(VIEWS_WORK)/abstract.lef $@ \
-	    --settings signoff/block.toml
+	    --settings signoff/block.toml --lef $(VIEW_LEFS) --def $<
 
 # Extract once as the sign-off does, and scale the capacitance unit for slow and fast
 SPEF_SCALE_slow = $(SLOW_CAP_SCALE)
@@ -91,20 +99,26 @@ $(VIEWS_WORK)/check_%.ok: $(VIEWS_DIR)/lapidary_fxap_%.sdc $(FINAL_DIR)/lapidary
 	done
 	touch $@
 
-# Write each corner's timing model in a session of its own, from the functional view
+# Write the timing models, a session for each mode and corner
 # With several corners loaded, the fast model would take the slow clock-to-output. The model's
-# SDC has no set_driving_cell, which would count the driver into every arc.
-$(VIEWS_WORK)/model.sdc: $(VIEWS_DIR)/lapidary_fxap_func.sdc scripts/views.py
+# SDC has no set_driving_cell, which would count the driver into every arc. shift and capture get
+# models of their own, because scan_mode adds the scan_out paths and takes rst_n to every register's
+# reset there.
+$(VIEWS_WORK)/model_%.sdc: $(VIEWS_DIR)/lapidary_fxap_%.sdc scripts/views.py
 	python3 scripts/views.py model-sdc $< $@
 
-$(VIEWS_DIR)/lapidary_fxap_%.lib: $(VIEWS_DIR)/lapidary_fxap_%.spef $(VIEWS_WORK)/model.sdc flow/views_liberty.tcl \
-                                  scripts/views.py
-	@echo "views: writing the $* timing model"
-	STAGE_CORNERS=$* VIEW_SDC=$(VIEWS_WORK)/model.sdc VIEW_LIBERTY=$(VIEWS_WORK)/model_$*.lib \
-	    $(VIEW_RUN) flow/views_liberty.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 \
-	    || (tail -20 $(VIEWS_WORK)/liberty_$*.log; exit 1)
-	grep '^views_liberty:' $(VIEWS_WORK)/liberty_$*.log
-	python3 scripts/views.py --drop "$(WRITER_STAMP)" liberty $(VIEWS_WORK)/model_$*.lib $@ --corner $*
+define liberty_view
+$(VIEWS_DIR)/$(call model_name,$(1),$(2)).lib: $(VIEWS_DIR)/lapidary_fxap_$(2).spef $(VIEWS_WORK)/model_$(1).sdc \
+        flow/views_liberty.tcl scripts/views.py
+	@echo "views: writing the $(1) timing model at $(2)"
+	STAGE_CORNERS=$(2) VIEW_SDC=$(VIEWS_WORK)/model_$(1).sdc VIEW_LIBRARY=$(call model_name,$(1),$(2)) \
+	    VIEW_LIBERTY=$(VIEWS_WORK)/model_$(1)_$(2).lib $(VIEW_RUN) flow/views_liberty.tcl \
+	    > $(VIEWS_WORK)/liberty_$(1)_$(2).log 2>&1 || (tail -20 $(VIEWS_WORK)/liberty_$(1)_$(2).log; exit 1)
+	grep '^views_liberty:' $(VIEWS_WORK)/liberty_$(1)_$(2).log
+	python3 scripts/views.py --drop "$(WRITER_STAMP)" liberty $(VIEWS_WORK)/model_$(1)_$(2).lib $$@ \
+	    --mode $(1) --corner $(2)
+endef
+$(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_view,$(mode),$(corner)))))
 
 # Trace the scan chains and add them to a copy of the DEF
 $(VIEWS_DIR)/lapidary_fxap.def $(VIEWS_DIR)/lapidary_fxap_scan_chains.txt &: $(FINAL_DIR)/lapidary_fxap.v \
@@ -141,7 +155,8 @@ $(VIEWS_WORK)/axi_phase.ok: tb/gate/axi_phase_tb.sv rtl/clock_reset.sv rtl/clock
 	touch $@
 
 # Run the views' checks on faulty copies
-# Each check must exit with 1 and name the fault; exit code 2 means that it could not run.
+# Each check must exit with 1 and name the fault; exit code 2 means that it could not run. The
+# writer's own abstract, before the pins are cut free, is one of the faulty inputs.
 FAULT_WORK = $(VIEWS_WORK)/faults
 define view_fault
 	@$(1) > $(FAULT_WORK)/$(2).log 2>&1; status=$$?; \
@@ -160,10 +175,22 @@ views_faults: $(VIEWS_DIR)/lapidary_fxap.lef $(VIEWS_WORK)/check_func.ok
 	    --table $(FAULT_WORK)/cut_scan.txt,cut_scan,^FAIL: chain [0-9]+ is cut after)
 	python3 tests/cases/view_faults.py top-metal2 $(VIEWS_WORK)/abstract.lef $(FAULT_WORK)/top_metal2.lef
 	$(call view_fault,python3 scripts/views.py lef $(FAULT_WORK)/top_metal2.lef $(FAULT_WORK)/top_metal2_out.lef \
-	    --settings signoff/block.toml,top_metal2,^FAIL: .*TopMetal2)
+	    --settings signoff/block.toml --lef $(VIEW_LEFS) --def $(FINAL_DIR)/lapidary_fxap.def,top_metal2,^FAIL: .*TopMetal2)
 	python3 tests/cases/view_faults.py move-supply $(VIEWS_WORK)/abstract.lef $(FAULT_WORK)/move_supply.lef
 	$(call view_fault,python3 scripts/views.py lef $(FAULT_WORK)/move_supply.lef $(FAULT_WORK)/move_supply_out.lef \
-	    --settings signoff/block.toml,move_supply,^FAIL: VDD pins at)
+	    --settings signoff/block.toml --lef $(VIEW_LEFS) --def $(FINAL_DIR)/lapidary_fxap.def,move_supply,^FAIL: VDD pins at)
+	python3 tests/cases/view_faults.py move-pin $(VIEWS_WORK)/abstract.lef $(FAULT_WORK)/pin_moved.lef
+	$(call view_fault,python3 scripts/views.py lef $(FAULT_WORK)/pin_moved.lef $(FAULT_WORK)/pin_moved_out.lef \
+	    --settings signoff/block.toml --lef $(VIEW_LEFS) --def $(FINAL_DIR)/lapidary_fxap.def,pin_moved,^FAIL: \
+	    the cut round signal pin axi_rresp\[1\] would uncover Metal2 of axi_awready)
+	$(call view_fault,python3 scripts/views.py check-lef $(VIEWS_WORK)/abstract.lef --settings signoff/block.toml \
+	    --lef $(TECH_LEF),writer_abstract,^FAIL: signal pin axi_rresp\[1\] overlaps the Metal2 obstruction)
+	python3 tests/cases/view_faults.py obstruct-pin $(VIEWS_DIR)/lapidary_fxap.lef $(FAULT_WORK)/pin_covered.lef
+	$(call view_fault,python3 scripts/views.py check-lef $(FAULT_WORK)/pin_covered.lef --settings signoff/block.toml \
+	    --lef $(TECH_LEF),pin_covered,^FAIL: signal pin axi_rresp\[1\] overlaps the Metal2 obstruction)
+	python3 tests/cases/view_faults.py obstruct-pin --gap 0.1 $(VIEWS_DIR)/lapidary_fxap.lef $(FAULT_WORK)/pin_crowded.lef
+	$(call view_fault,python3 scripts/views.py check-lef $(FAULT_WORK)/pin_crowded.lef --settings signoff/block.toml \
+	    --lef $(TECH_LEF),pin_crowded,^FAIL: signal pin axi_rresp\[1\] is 0.100 um from the Metal2 obstruction)
 	python3 tests/cases/view_faults.py drop-output-delay $(VIEWS_DIR)/lapidary_fxap_func.sdc $(FAULT_WORK)/func.sdc
 	STAGE_CORNERS=fast CHECK_SDC=$(FAULT_WORK)/func.sdc CHECK_REPORT=$(FAULT_WORK)/check_func.rpt \
 	    VIEW_NETLIST=$(FINAL_DIR)/lapidary_fxap.v $(VIEW_RUN) flow/views_check_sdc.tcl > $(FAULT_WORK)/check_func.log 2>&1

@@ -1,4 +1,4 @@
-# Timing model of one corner
+# Timing model of one mode and corner
 
 source flow/libraries.tcl
 read_db $::env(INPUT_DB)
@@ -11,5 +11,5 @@ puts "views_liberty: $corner setup WNS [format %.3f [sta::worst_slack -max]] ns,
 
 # Write the model
 set model $::env(VIEW_LIBERTY)
-write_timing_model -library_name lapidary_fxap_$corner -cell_name lapidary_fxap $model
+write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name lapidary_fxap $model
 puts "views_liberty: wrote $model"

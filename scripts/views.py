@@ -81,17 +81,12 @@ def subtract(box, hole):
     return pieces
 
 
-def carve_supply_pins(lines, pins):
-    """Take the supply pins out of the obstruction on their own layer, so that the top can land on them."""
-    holes = {}
-    for name, pin in pins.items():
-        if pin["use"] in ("POWER", "GROUND"):
-            for layer, box in pin["shapes"]:
-                holes.setdefault(layer, []).append(box)
+def cut_obstructions(lines, holes):
+    """Take rectangles out of the obstructions on their layers."""
     out = []
     in_obs = False
     layer = None
-    carved = 0
+    cut = 0
     for line in lines:
         words = line.split()
         if words[:1] == ["OBS"]:
@@ -101,16 +96,52 @@ def carve_supply_pins(lines, pins):
         elif in_obs and words[:1] == ["LAYER"]:
             layer = words[1]
         elif in_obs and words[:1] == ["RECT"] and layer in holes:
-            pieces = [tuple(float(word) for word in words[1:5])]
+            box = tuple(float(word) for word in words[1:5])
+            pieces = [box]
             for hole in holes[layer]:
                 pieces = [piece for part in pieces for piece in subtract(part, hole)]
-            if len(pieces) != 1 or pieces[0] != tuple(float(word) for word in words[1:5]):
-                carved += 1
+            if pieces != [box]:
+                cut += 1
             indent = line[:len(line) - len(line.lstrip())]
-            out.extend(f"{indent}RECT  {' '.join(f'{value:g}' for value in piece)} ;" for piece in pieces)
+            out.extend(f"{indent}RECT  {' '.join(micron(value) for value in piece)} ;" for piece in pieces)
             continue
         out.append(line)
-    return out, carved
+    return out, cut
+
+
+def micron(value):
+    """A coordinate on the database grid of 0.001 um."""
+    return f"{value:.3f}".rstrip("0").rstrip(".")
+
+
+def supply_holes(pins):
+    """The supply pins, so that the top can land on them."""
+    holes = {}
+    for pin in pins.values():
+        if pin["use"] in ("POWER", "GROUND"):
+            for layer, box in pin["shapes"]:
+                holes.setdefault(layer, []).append(box)
+    return holes
+
+
+def signal_holes(pins, size, spacing):
+    """Each signal pin grown by its layer's spacing and kept inside the outline.
+
+    The abstract's writer merges the wires near the edge into bands that cover the pins, so the
+    top's router would land on an obstruction or too close to one.
+    """
+    holes = {}
+    for name, pin in sorted(pins.items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for layer, box in pin["shapes"]:
+            if layer not in spacing:
+                raise ViewError(f"no spacing rule for {layer}, the layer of pin {name}")
+            room = spacing[layer](max(box[2] - box[0], box[3] - box[1]))
+            grown = (max(box[0] - room, 0), max(box[1] - room, 0),
+                     min(box[2] + room, size[0]), min(box[3] + room, size[1]))
+            holes.setdefault(layer, []).append((name, grown))
+    return holes
 
 
 def edge_of(box, size):
@@ -121,8 +152,18 @@ def edge_of(box, size):
     return sides[0] if len(sides) == 1 else None
 
 
-def check_lef(size, pins, obstructions, settings):
-    """The abstract's rules: signal pins on an edge, supply pins at the taps, obstructions where drawn."""
+def gap(a, b):
+    """Distance between two rectangles, 0 where they touch, negative where they overlap."""
+    dx = max(b[0] - a[2], a[0] - b[2])
+    dy = max(b[1] - a[3], a[1] - b[3])
+    if dx < 0 and dy < 0:
+        return max(dx, dy)
+    return (max(dx, 0) ** 2 + max(dy, 0) ** 2) ** 0.5
+
+
+def check_lef(size, pins, obstructions, settings, spacing):
+    """The abstract's rules: signal pins on an edge and clear of the obstructions, supply pins at the taps,
+    obstructions where drawn."""
     faults = []
     summary = {}
     for name, pin in sorted(pins.items()):
@@ -138,6 +179,20 @@ def check_lef(size, pins, obstructions, settings):
             continue
         key = (edge, layer)
         summary[key] = summary.get(key, 0) + 1
+
+        # Keep the pin's layer clear round the pin
+        if layer not in spacing:
+            faults.append(f"no spacing rule for {layer}, the layer of pin {name}")
+            continue
+        room = spacing[layer](max(box[2] - box[0], box[3] - box[1]))
+        for obstruction in obstructions.get(layer, []):
+            distance = gap(box, obstruction)
+            if distance < 0:
+                faults.append(f"signal pin {name} overlaps the {layer} obstruction "
+                              f"{' '.join(micron(value) for value in obstruction)}")
+            elif distance < room - 0.0005:
+                faults.append(f"signal pin {name} is {distance:.3f} um from the {layer} obstruction "
+                              f"{' '.join(micron(value) for value in obstruction)}, less than {room:g} um")
 
     # Supply pins at the sign-off's taps
     sources = settings.get("power", {}).get("sources", {})
@@ -162,18 +217,32 @@ def check_lef(size, pins, obstructions, settings):
     return faults, summary
 
 
-def finish_lef(args):
-    lines = read_body(args.input)
-    size, pins, obstructions = parse_lef(lines)
-    lines, carved = carve_supply_pins(lines, pins)
-    size, pins, obstructions = parse_lef(lines)
-    with open(args.settings, "rb") as handle:
-        settings = tomllib.load(handle)
-    faults, summary = check_lef(size, pins, obstructions, settings)
+def read_settings(path):
+    with open(path, "rb") as handle:
+        return tomllib.load(handle)
+
+
+def report_lef_faults(faults):
     for fault in faults:
         print(f"FAIL: {fault}", flush=True)
     if faults:
         raise ViewError(f"{len(faults)} faults in the abstract")
+
+
+def finish_lef(args):
+    lines = read_body(args.input)
+    size, pins, obstructions = parse_lef(lines)
+    technology = read_technology(args.lef)
+    lines, supply_cuts = cut_obstructions(lines, supply_holes(pins))
+
+    # Cut the signal pins free, but uncover no other net's metal
+    holes = signal_holes(pins, size, technology["spacing"])
+    report_lef_faults(uncovered_metal(args.def_file, holes, technology))
+    lines, signal_cuts = cut_obstructions(lines, {layer: [box for _, box in entries]
+                                                  for layer, entries in holes.items()})
+    size, pins, obstructions = parse_lef(lines)
+    faults, summary = check_lef(size, pins, obstructions, read_settings(args.settings), technology["spacing"])
+    report_lef_faults(faults)
 
     # Report
     signals = sum(summary.values())
@@ -184,9 +253,234 @@ def finish_lef(args):
         print(f"views_lef: {name}: {len(pins[name]['shapes'])} pins on "
               f"{', '.join(sorted({layer for layer, _ in pins[name]['shapes']}))}", flush=True)
     counts = ", ".join(f"{layer} {len(boxes)}" for layer, boxes in sorted(obstructions.items()))
-    print(f"views_lef: obstruction rectangles: {counts}; {carved} cut round the supply pins", flush=True)
+    print(f"views_lef: obstruction rectangles: {counts}; {supply_cuts} cut round the supply pins, "
+          f"{signal_cuts} round the signal pins", flush=True)
     write(args.output, ["# Generated by make views (flow/views_lef.tcl, scripts/views.py) from the final layout"]
           + lines)
+
+
+def check_finished_lef(args):
+    """Check an abstract as it stands."""
+    size, pins, obstructions = parse_lef(read_body(args.input))
+    technology = read_technology(args.lef)
+    faults, summary = check_lef(size, pins, obstructions, read_settings(args.settings), technology["spacing"])
+    report_lef_faults(faults)
+    print(f"views_lef: {args.input}: {sum(summary.values())} signal pins clear of the obstructions, "
+          "supply pins at the taps", flush=True)
+
+
+# Technology
+def read_technology(paths):
+    """Routing layers' widths and spacing rules, via shapes, and cell sizes from LEF files."""
+    widths = {}
+    spacing = {}
+    vias = {}
+    sizes = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1\b", text, re.M | re.S):
+            name, body = match.groups()
+            if not re.search(r"^\s*TYPE\s+ROUTING\s*;", body, re.M):
+                continue
+            width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.M)
+            if width:
+                widths[name] = float(width.group(1))
+            spacing[name] = spacing_rule(name, body)
+        for match in re.finditer(r"^VIA\s+(\S+)[^\n]*\n(.*?)^\s*END\s+\1\b", text, re.M | re.S | re.I):
+            name, body = match.groups()
+            shapes = []
+            layer = None
+            for line in body.split("\n"):
+                words = line.split()
+                if words[:1] == ["LAYER"]:
+                    layer = words[1]
+                elif words[:1] == ["RECT"] and layer:
+                    shapes.append((layer, tuple(float(word) for word in words[1:5])))
+            vias[name] = shapes
+        for match in re.finditer(r"^MACRO\s+(\S+)\s*\n.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.M | re.S):
+            sizes[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    if not spacing:
+        raise ViewError(f"no routing layers in {' '.join(paths)}")
+    return {"widths": widths, "spacing": spacing, "vias": vias, "sizes": sizes}
+
+
+def spacing_rule(layer, body):
+    """The spacing that a wire needs from metal of any width, by the length over which they run side by side."""
+    table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH\s+([^\n]*)\n(.*?);", body, re.S)
+    if table:
+        runs = [float(word) for word in table.group(1).split()]
+        values = [[float(word) for word in row.split()[1:]] for row in re.findall(r"WIDTH\s+([^\n;]*)", table.group(2))]
+        if not values or any(len(row) != len(runs) for row in values):
+            raise ViewError(f"unparsed spacing table of {layer}")
+
+        def rule(run):
+            column = max(index for index, least in enumerate(runs) if index == 0 or run > least)
+            return max(row[column] for row in values)
+        return rule
+    simple = [float(value) for value in re.findall(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.M)]
+    if not simple:
+        raise ViewError(f"no spacing rule for {layer}")
+    return lambda run: max(simple)
+
+
+# Metal of the block's layout
+DEF_ROUTE = re.compile(r"^\s*(?:\+\s*(?:ROUTED|FIXED|COVER|SHIELD\s+\S+)|NEW)\s+(\S+)(.*)$")
+
+
+def generated_via(body):
+    """Metal shapes of a via that the DEF generates from a via rule."""
+    words = body.replace(";", " ").split()
+
+    def values(key, count):
+        index = words.index(key)
+        return [int(word) for word in words[index + 1:index + 1 + count]]
+
+    if "LAYERS" not in words:
+        shapes = []
+        for layer, *corners in re.findall(r"\+\s*RECT\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*"
+                                          r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", body):
+            shapes.append((layer, tuple(int(value) / 1000 for value in corners)))
+        return shapes
+    bottom, _, top = words[words.index("LAYERS") + 1:words.index("LAYERS") + 4]
+    cut_x, cut_y = values("CUTSIZE", 2)
+    space_x, space_y = values("CUTSPACING", 2)
+    bottom_x, bottom_y, top_x, top_y = values("ENCLOSURE", 4)
+    rows, columns = values("ROWCOL", 2) if "ROWCOL" in words else (1, 1)
+    width = columns * cut_x + (columns - 1) * space_x
+    height = rows * cut_y + (rows - 1) * space_y
+    shapes = []
+    for layer, grow_x, grow_y in ((bottom, bottom_x, bottom_y), (top, top_x, top_y)):
+        half_x = (width / 2 + grow_x) / 1000
+        half_y = (height / 2 + grow_y) / 1000
+        shapes.append((layer, (-half_x, -half_y, half_x, half_y)))
+    return shapes
+
+
+def uncovered_metal(path, holes, technology):
+    """Other nets' metal, and any cell, in the holes that the signal pins' cuts would open, from the DEF."""
+    sizes = technology["sizes"]
+    layers = set(holes)
+    reach = max(max(box[2] - box[0], box[3] - box[1]) for entries in holes.values() for _, box in entries)
+    vias = {name: [(layer, box) for layer, box in shapes if layer in layers]
+            for name, shapes in technology["vias"].items()}
+    pin_nets = {}
+    faults = []
+    outline = None
+    section = None
+    net = None
+    special = False
+    statement = ""
+    metal = 0
+
+    def near_edge(box):
+        return (box[0] < reach or box[1] < reach or box[2] > outline[0] - reach or box[3] > outline[1] - reach)
+
+    def against(owner, layer, box):
+        nonlocal metal
+        if layer not in holes or not near_edge(box):
+            return
+        metal += 1
+        for pin, hole in holes[layer]:
+            if owner != pin_nets.get(pin) and gap(box, hole) < 0:
+                faults.append(f"the cut round signal pin {pin} would uncover {layer} of {owner} at "
+                              f"{' '.join(micron(value) for value in box)}")
+
+    with open(path) as handle:
+        for line in handle:
+            if section is None:
+                if line.startswith("DIEAREA"):
+                    numbers = [int(word) / 1000 for word in re.findall(r"-?\d+", line)]
+                    outline = (max(numbers[0::2]), max(numbers[1::2]))
+                elif line.startswith(("VIAS ", "COMPONENTS ", "PINS ", "SPECIALNETS ", "NETS ")):
+                    section = line.split()[0]
+                    special = section == "SPECIALNETS"
+                    statement = ""
+                continue
+            if line.startswith("END " + section):
+                section = None
+                continue
+            if section in ("VIAS", "COMPONENTS", "PINS"):
+                statement += line
+                if not line.rstrip().endswith(";"):
+                    continue
+                text, statement = statement, ""
+                head = text.split()
+                if section == "VIAS":
+                    vias[head[1]] = [(layer, box) for layer, box in generated_via(text)
+                                     if layer in layers]
+                elif section == "PINS":
+                    found = re.search(r"\+\s*NET\s+(\S+)", text)
+                    if found:
+                        pin_nets[head[1]] = found.group(1)
+                else:
+                    placed = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", text)
+                    if not placed:
+                        continue
+                    if head[2] not in sizes:
+                        raise ViewError(f"no size for cell {head[2]} of {head[1]}")
+                    width, height = sizes[head[2]]
+                    if placed.group(3) in ("E", "W", "FE", "FW"):
+                        width, height = height, width
+                    x, y = int(placed.group(1)) / 1000, int(placed.group(2)) / 1000
+                    box = (x, y, x + width, y + height)
+                    for layer in layers:
+                        if near_edge(box):
+                            for pin, hole in holes[layer]:
+                                if gap(box, hole) < 0:
+                                    faults.append(f"the cut round signal pin {pin} would uncover cell {head[1]} "
+                                                  f"({head[2]})")
+                continue
+
+            # Routes of the nets
+            if line.lstrip().startswith("- "):
+                net = line.split()[1]
+                continue
+            found = DEF_ROUTE.match(line)
+            if not found:
+                continue
+            layer, rest = found.groups()
+            words = rest.replace("(", " ( ").replace(")", " ) ").split()
+            width = technology["widths"].get(layer, 0)
+            if special and words and re.fullmatch(r"\d+", words[0]):
+                width = int(words[0]) / 1000
+            points = []
+            last = None
+            index = 0
+            while index < len(words):
+                word = words[index]
+                if word == "(":
+                    close = words.index(")", index)
+                    values = words[index + 1:close]
+                    x = last[0] if values[0] == "*" else int(values[0]) / 1000
+                    y = last[1] if values[1] == "*" else int(values[1]) / 1000
+                    extension = int(values[2]) / 1000 if len(values) > 2 else width / 2
+                    last = (x, y)
+                    points.append((x, y, extension))
+                    index = close + 1
+                elif word == "RECT" and last:
+                    close = words.index(")", index)
+                    dx1, dy1, dx2, dy2 = (int(value) / 1000 for value in words[index + 2:close])
+                    against(net, layer, (last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2))
+                    index = close + 1
+                elif word in vias and last:
+                    for via_layer, (x1, y1, x2, y2) in vias[word]:
+                        against(net, via_layer, (last[0] + x1, last[1] + y1, last[0] + x2, last[1] + y2))
+                    index += 1
+                else:
+                    index += 1
+            half = width / 2
+            for (x1, y1, end1), (x2, y2, end2) in zip(points, points[1:]):
+                if x1 == x2:
+                    low, high = sorted(((y1, end1), (y2, end2)))
+                    against(net, layer, (x1 - half, low[0] - low[1], x1 + half, high[0] + high[1]))
+                else:
+                    low, high = sorted(((x1, end1), (x2, end2)))
+                    against(net, layer, (low[0] - low[1], y1 - half, high[0] + high[1], y1 + half))
+    if outline is None or not pin_nets:
+        raise ViewError(f"{path} has no outline or no pins")
+    print(f"views_lef: {metal} pieces of metal near the edges read from {path}", flush=True)
+    return faults
 
 
 # Liberty
@@ -217,16 +511,19 @@ def finish_liberty(args):
     pins, arcs, ranges = liberty_summary(text)
     if not arcs:
         raise ViewError(f"{args.input} holds no timing arcs")
-    strangers = sorted({related for related, _ in arcs} - {"clk", "tap_tck", "-"})
+    # In shift and capture scan_mode takes rst_n straight to every register's reset, so an output
+    # whose register is cleared or set follows rst_n through the reset arc.
+    known = {"clk", "tap_tck", "-"} | ({"rst_n"} if args.mode in ("shift", "capture") else set())
+    strangers = sorted({related for related, _ in arcs} - known)
     if strangers:
-        raise ViewError(f"arcs refer to {strangers}, not only to clk and tap_tck")
+        raise ViewError(f"arcs refer to {strangers}, not only to {', '.join(sorted(known - {'-'}))}")
     print(f"views_liberty: {len(pins)} pins, {sum(arcs.values())} arcs", flush=True)
     for (related, kind), count in sorted(arcs.items()):
         span = ranges.get((related, kind))
         values = f", {span[0]:.3f} to {span[1]:.3f} ns at the least slew and load" if span else ""
         print(f"views_liberty: {count} {kind} arcs of {related}{values}", flush=True)
-    write(args.output, [f"/* Generated by make views (flow/views_liberty.tcl, scripts/views.py) at the {args.corner} "
-                        "corner from the final layout */"] + lines)
+    write(args.output, [f"/* Generated by make views (flow/views_liberty.tcl, scripts/views.py) from the {args.mode} "
+                        f"constraints at the {args.corner} corner of the final layout */"] + lines)
 
 
 # Constraints for the timing model
@@ -427,11 +724,18 @@ def main():
     lef = commands.add_parser("lef")
     lef.add_argument("input")
     lef.add_argument("output")
-    lef.add_argument("--settings", required=True, help="sign-off settings with the supply taps")
+    lef.add_argument("--def", dest="def_file", required=True, help="the layout that the abstract was written from")
+    check = commands.add_parser("check-lef")
+    check.add_argument("input")
+    for command in (lef, check):
+        command.add_argument("--settings", required=True, help="sign-off settings with the supply taps")
+        command.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells' LEFs")
     lef.set_defaults(run=finish_lef)
+    check.set_defaults(run=check_finished_lef)
     liberty = commands.add_parser("liberty")
     liberty.add_argument("input")
     liberty.add_argument("output")
+    liberty.add_argument("--mode", required=True)
     liberty.add_argument("--corner", required=True)
     liberty.set_defaults(run=finish_liberty)
     sdc = commands.add_parser("model-sdc")

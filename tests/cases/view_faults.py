@@ -38,6 +38,62 @@ def move_supply_pin(lines):
     raise SystemExit("no VDD pin")
 
 
+def obstruct_pin(lines, pin, gap):
+    """Add an obstruction as wide as a signal pin on its layer, over the pin's inner half or a gap beyond its
+    inner end."""
+    width = height = None
+    layer = box = None
+    in_pin = False
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["SIZE"]:
+            width, height = float(words[1]), float(words[3])
+        elif words[:2] == ["PIN", pin]:
+            in_pin = True
+        elif in_pin and words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif in_pin and words[:1] == ["RECT"]:
+            box = [float(word) for word in words[1:5]]
+            break
+    if box is None or width is None:
+        raise SystemExit(f"no pin {pin} or no SIZE in the abstract")
+    x1, y1, x2, y2 = box
+    if y1 <= 0 or y2 >= height:
+        depth = (y2 - y1) / 2
+        low = y1 if y2 >= height else y2 - depth
+        if gap:
+            low = y1 - gap - depth if y2 >= height else y2 + gap
+        band = (x1, low, x2, low + depth)
+    else:
+        depth = (x2 - x1) / 2
+        low = x1 if x2 >= width else x2 - depth
+        if gap:
+            low = x1 - gap - depth if x2 >= width else x2 + gap
+        band = (low, y1, low + depth, y2)
+    for index, line in enumerate(lines):
+        if line.strip() == "OBS":
+            rect = " ".join(f"{value:.3f}" for value in band)
+            return lines[:index + 1] + [f"    LAYER {layer} ;", f"      RECT  {rect} ;"] + lines[index + 1:], \
+                f"a {layer} obstruction {rect} added {f'{gap:g} um from' if gap else 'over'} pin {pin}"
+    raise SystemExit("no OBS section")
+
+
+def move_pin(lines, pin, onto):
+    """Draw a signal pin where another one is, over the other net's wire."""
+    boxes = {}
+    owner = None
+    for index, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            owner = words[1]
+        elif words[:1] == ["RECT"] and owner in (pin, onto) and owner not in boxes:
+            boxes[owner] = index
+    if set(boxes) != {pin, onto}:
+        raise SystemExit(f"no pin {pin} or {onto} in the abstract")
+    lines[boxes[pin]] = lines[boxes[onto]]
+    return lines, f"pin {pin} drawn at {lines[boxes[onto]].split(None, 1)[1].rstrip(' ;')}, where {onto} is"
+
+
 def change_load(lines):
     """Double the port load of a session's constraints, a line that both sessions must share."""
     for index, line in enumerate(lines):
@@ -50,9 +106,13 @@ def change_load(lines):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["drop-output-delay", "top-metal2", "move-supply", "change-load"])
+    parser.add_argument("fault", choices=["drop-output-delay", "top-metal2", "move-supply", "change-load",
+                                          "obstruct-pin", "move-pin"])
     parser.add_argument("view", help="good view")
     parser.add_argument("output", help="faulty copy, written outside the repository")
+    parser.add_argument("--pin", default="axi_rresp[1]", help="signal pin of obstruct-pin and move-pin")
+    parser.add_argument("--gap", type=float, default=0, help="um between the pin and the band of obstruct-pin")
+    parser.add_argument("--onto", default="axi_awready", help="pin whose place move-pin takes")
     args = parser.parse_args()
     with open(args.view) as handle:
         lines = handle.read().split("\n")
@@ -63,6 +123,10 @@ def main():
         lines, what = top_metal2(lines)
     elif args.fault == "change-load":
         lines, what = change_load(lines)
+    elif args.fault == "obstruct-pin":
+        lines, what = obstruct_pin(lines, args.pin, args.gap)
+    elif args.fault == "move-pin":
+        lines, what = move_pin(lines, args.pin, args.onto)
     else:
         lines, what = move_supply_pin(lines)
     with open(args.output, "w") as handle:
