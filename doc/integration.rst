@@ -43,7 +43,10 @@ Bars     TopMetal1  12    6 VDD and 6 VSS squares of 14 um
 
 Sixteen inputs are read by no cell: axi_araddr[1:0], axi_awaddr[1:0],
 axi_wstrb[3:0] and sample_data[31:24]. antinoise_data[31:18] are constant
-zero and share one net inside the block.
+zero. Each is driven by a tie cell of its own (sg13g2_tielo), placed near
+the core's east end within 89 um of its pin, so no two pins of the block
+share a net. The abstract gives each of these pins the tie's diffusion
+area and no gate area.
 
 Supply
 ------
@@ -96,11 +99,24 @@ output launched, on such an edge, and the next transfer follows two clk
 periods later. The clock_phase register has no reset, so axi_clk runs
 through rst_n.
 
-The timing models refer the AXI arcs to clk. At the top, time the paths
-between the AXI ports and your AXI registers with a multicycle of 2 for
-setup and 1 for hold, or the timer will check them against the next clk
-edge. The testbench checks that every change of an AXI output follows one
-of your AXI clock edges (the design review table, finding R14).
+The timing models refer the AXI arcs to clk. In func and mbist, when you
+time the block as its timing model, apply a multicycle of 2 for setup and
+1 for hold to the paths between the AXI ports and your AXI registers, or
+the timer will check them against the next clk edge. Use ``-end`` for your
+registers that drive AXI inputs and ``-start`` for your registers that
+capture AXI outputs::
+
+    set_multicycle_path -setup 2 -end -from $axi_input_registers
+    set_multicycle_path -hold 1 -end -from $axi_input_registers
+    set_multicycle_path -setup 2 -start -to $axi_output_registers
+    set_multicycle_path -hold 1 -start -to $axi_output_registers
+
+Apply no AXI multicycle when you time the block flat, with its netlist and
+the generated axi_clk of its SDC view, which already captures and launches
+the AXI ports on every second clk edge, and none in shift and capture,
+where clk itself clocks the block's AXI registers. The testbench checks
+that every change of an AXI output follows one of your AXI clock edges (the
+design review table, finding R14).
 
 tap_tck is asynchronous to clk and axi_clk, so treat it as such at the top.
 The MBIST start, done, running and fail-inject levels cross in two-flop
@@ -241,7 +257,9 @@ File                                     Contents                               
 ``lapidary_fxap.gds``                    Merged stream of the final stage              no
 ``lapidary_fxap.v``, ``_pg.v``           Final netlist, without and with supply pins   no
 ``lapidary_fxap.lef``                    Abstract                                      yes
-``lapidary_fxap_{slow,typ,fast}.lib``    Timing model of one corner                    yes
+``lapidary_fxap_{slow,typ,fast}.lib``    Timing model of func and mbist at one corner  yes
+``lapidary_fxap_shift_{corner}.lib``     Timing model of shift at one corner           yes
+``lapidary_fxap_capture_{corner}.lib``   Timing model of capture at one corner         yes
 ``lapidary_fxap_{slow,typ,fast}.spef``   One extraction, capacitance times 1.12, 1,    no
                                          0.88
 ``lapidary_fxap_{mode}.sdc``             Self-contained constraints of each mode       yes
@@ -249,9 +267,36 @@ File                                     Contents                               
 ``lapidary_fxap.def``                    Final DEF with a SCANCHAINS section           no
 =======================================  ============================================  =========
 
-Each timing model is written in a session with its own corner alone
-loaded. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
-fast (1.32 V, -40 C).
+Each timing model is written in a session with its own mode and corner
+alone loaded. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+and fast (1.32 V, -40 C). func and mbist share one model, since their port
+paths are the same. In shift and capture scan_mode adds the scan_out paths
+and takes rst_n to every register's reset, so these modes have their own.
+
+The abstract's obstructions are cut back from every signal pin by the
+pin layer's spacing (0.21 um on Metal2 and Metal3). The abstract writer
+merges the pin wires at the edges into obstruction bands over the pins,
+and the cuts uncover no metal of another net.
+
+Models at a test top
+--------------------
+
+``make top_views`` builds a small top as you would: the block placed
+unrotated from its abstract, one register of yours at each signal pin on
+that pin's edge, driven through an sg13g2_buf_4, a divide-by-two of clk
+for your AXI clock and clock_phase, and a tck port. The router reads the
+abstract and connects all 224 signal pins with no marker and no antenna
+violation. The top is then timed in all four modes at the three corners,
+once with the timing models and once flat with the final netlist and its
+extraction, with the exceptions of the section Clocks only.
+
+On the layout of release 1.2 (run ``top_views_r10``) every port's setup
+and hold slack in the model lies within 8.3 ps below and 7.3 ps above the
+flat slack, except for the 22 inputs with long wires and the removal check
+on rst_n that the section Open items describes. The comparison fails at
+more than 10 ps of optimism unless the port is listed with its cause in
+``top/known_misses.txt``. The top gets no timing repair, and it is not
+streamed or checked with the kit's decks.
 
 Results
 -------
@@ -302,10 +347,16 @@ Open items
   paths through the same ports, and other corners, can differ by up to the
   spread of the reference register's early and late arrivals (0.245 ns for
   clk at the slow corner), run record Hand-off views of the r7 layout.
-* The abstract has not been read by a router at a top, and the timing
-  models have not been compared with flat timing of a top.
-* antinoise_data[31:18] share one constant net, which LEF cannot state, so
-  an antenna check at the top can miss a violation on them.
+* The timing models carry the long wires behind 22 inputs as pin
+  capacitance: scan_in[15:8], scan_in[5:0] and axi_wdata[31:24], whose
+  wire runs 0.12 to 0.27 pF to the first buffer. Their hold slack is up to
+  70 ps better in the model than flat at the slow corner (42 ps typical,
+  27 ps fast) and their setup slack up to 80 ps worse. Keep 70 ps of hold
+  margin on these inputs or time them flat. Buffers beside the pins inside
+  the block would remove the difference, which takes a new layout.
+* The timing models have no removal check on rst_n, because the block's
+  constraints leave it out. Flat timing of the test top gives it +1.12 ns
+  at the slow corner and +0.29 ns at the fast one.
 * rst_n during a memory test drops A_BIST_EN without park cycles. The
   memory clear after the release repairs any word this corrupts.
 * The test enables of the 19 macro clock gates are not tested by scan,
