@@ -8,8 +8,10 @@ and power budgets. Every finding below changed the plan. The last column
 names the testbench run, model test or layout run that shows the fault is
 gone. Findings R14 to R17 come from a second reading of the corrected plan.
 Findings R18 to R23 come from a reading of the routed layout and its results,
-and R24 and R25 from the stream's cell counts and the first run of the kit's
-DRC deck on the block.
+R24 and R25 from the stream's cell counts and the first run of the kit's
+DRC deck on the block, and R26 to R28 from a reading of the signed-off
+database and power reports as an integrator would read them, and from a test
+top built on the hand-off views.
 Some of them changed the design or a check, and the others are answered by a
 measurement that is recorded with its run.
 
@@ -276,3 +278,40 @@ measurement that is recorded with its run.
        row moved the placement enough to lose 1.1 ns of setup (``r8_route``).
      - The sign-off's drc check on the layout of ``r9_route``
        (``runs/layout_r9.rst``).
+   * - R26
+     - Synthesis drove the 14 constant outputs antinoise_data[31:18] and an
+       internal buffer from one tie cell, so the 14 ports shared one net.
+       The chip's LVS would report a short wherever the SoC takes two of
+       them to different nets, and the chip's antenna check would see all
+       14 pins' wire on one tie output.
+     - high
+     - An ECO on the signed-off database gives each port its own tie cell
+       in free filler space beside its pin and routes only the changed nets
+       again. No placed cell moves.
+     - Own check ``make port_nets``, which fails on the DEF before the ECO;
+       the sign-off's frozen check and goals on the ECO
+       (``runs/tie_eco_r10.rst``).
+   * - R27
+     - The power analysis gave the 19 SRAMs 0.034 mW together. It weighs
+       the access energy on A_CLK by the enables' separate probabilities,
+       while A_CLK only pulses with A_MEN high, so the access power, about
+       6 mW, was missing from the power and IR-drop figures.
+     - medium
+     - Accesses are counted on the update window of the workload and priced
+       from the typical Liberty. Each macro type's worst instance goes to the
+       sign-off as a fixed power for every instance of that type.
+     - ``make sram_power`` and its cases; the sign-off's power and ir checks
+       with the figures (``runs/sram_power.rst``).
+   * - R28
+     - The abstract's obstruction bands covered 208 of the 224 signal pins,
+       which gave a router marker at a test top, and the timing models were
+       written from func only, so in shift and capture they missed the
+       scan_out paths and the reset arcs (rst_n setup up to 6.7 ns
+       optimistic).
+     - medium
+     - The abstract cuts each signal pin free by its layer's spacing after a
+       check against the DEF, and shift and capture have models of their own.
+       22 inputs with long wires inside the block stay up to 70 ps optimistic
+       for hold in the model, which needs buffers in a new layout.
+     - ``make top_views``, its cases and ``make views_faults``
+       (``runs/top_views_r10.rst``).

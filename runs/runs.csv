@@ -20,3 +20,7 @@ r8_route,2026-12-25,33f9d1d,final,8,,,-1.085,-23.635,0.041,,,build/flow; tier 3 
 r9_route,2026-12-25,0110e06,final,8,132502,2263638,0.035,0.000,0.050,0,0,build/flow; tier 3 raised by two track pitches (gap 2.28 um); routed repair with setup rounds (tools commit 22a9ea6); 0 markers and 0 antenna violations; setup on the slow reading and hold on the fast reading at final; hold buffers 1.640% on 1574 SRAM nets; runs/layout_r9.rst
 signoff_r9,2026-12-25,ee041b2,signoff,8,132502,2263638,0.036,0.000,0.048,0,0,build/flow/signoff; whole make signoff: SIGNOFF PASS (30 passed; frozen levels faults record N/A) in 51 min 18 s then every own check passed (58 min 27 s in all); drc 0 markers; power 128.4 mW; IR 0.637% / 1.043%; clock insertion 2.827 ns skew 0.481 ns at slow; runs/signoff_r9.rst
 release_r9,2026-12-25,ee041b2,signoff,8,132502,2263638,0.036,0.000,0.048,0,0,build/flow/signoff_release; signoff --release whole on the files of signoff_r9: SIGNOFF PASS (31 passed; frozen levels faults N/A) in 50 min 43 s; record 25 of 25 figures within tolerance; runs/signoff_r9.rst
+r10_tie_eco,2026-12-26,05dbbf9,tie_eco,8,132516,2263740,0.035,0.000,0.050,,0,build/flow; tie-cell ECO on the final database of r9_route: 14 ties beside their pins; 22 fillers out; 0 cells moved; 0 markers; 0 antenna violations; port_nets 226 pins on 226 nets; partial sign-off (frozen structure equiv rtl routing antenna placement slack electrical) passed; runs/tie_eco_r10.rst
+sram_power,2026-12-26,6f29b46,sram_power,8,,,,,,,,build/sram_power; RTL workload; SRAM accesses counted on the update window (24990 clk cycles) and priced from the typical Liberty: 6.197 mW; worst 0.394 / 0.600 / 0.046 mW; power,ir on r9_route with them 135.8 mW and 0.657% / 1.104%; runs/sram_power.rst
+top_views_r9,2026-12-26,6f29b46,top_views,8,,,,,,,1,build/top_r9; views of r9_route at a test top: 224 of 224 pins; 1 router marker (abstract obstruction over axi_rresp[1]); 4 antenna violations on the shared constant net; models func-only; runs/top_views_r9.rst
+top_views_r10,2026-12-26,d6caa8f,top_views,8,,,,,,,0,build/top; views of r10_tie_eco with pins cut free and test-mode models: 224 of 224 pins; 0 markers; 0 antenna violations; model within -8.3/+7.3 ps of flat but 22 long-wire inputs (hold up to 70.4 ps) and rst_n removal; runs/top_views_r10.rst
