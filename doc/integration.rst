@@ -28,8 +28,8 @@ Pins
 ----
 
 The 224 signal pins lie on the die edge as placed in the layout. The
-counts below were taken from the LEF abstract of release 1.1
-(``views/lapidary_fxap.lef``, layout ``r9_route``).
+counts below were taken from the LEF abstract of release 1.2
+(``views/lapidary_fxap.lef``, layout ``r10_tie_eco``).
 
 =======  =========  ====  ================================================================
 Edge     Layer      Pins  Ports
@@ -301,9 +301,9 @@ streamed or checked with the kit's decks.
 Results
 -------
 
-The figures of the released layout, ``r9_route``, come from the whole
-sign-off run ``signoff_r9`` and the own checks that followed it
-(``runs/signoff_r9.rst``).
+The figures of the released layout, ``r10_tie_eco``, come from the whole
+sign-off run ``signoff_r10`` and the own checks that followed it
+(``runs/signoff_r10.rst``).
 
 =================================================  =====================================  ==========  ============
 Figure                                             Value                                  Limit       Run
@@ -324,13 +324,19 @@ Scan chain lengths                                 1,072 flops (chains 5, 10 and
 Lockup latches                                     20: 3 in chain 0, 4 in 14, 13 in 15    \-          own
 MBIST through the TAP, START to DONE, clean /      10,348 / 10,355 clk cycles             50,000      own
 FAIL_INJECT
-Update-phase power, typical                        128.4 mW                               \-          power
-Static IR drop, VDD / VSS                          0.637% / 1.043%                        1.6%        ir
+Update-phase power, typical                        135.8 mW, 7.378 mW of it in the SRAMs  \-          power
+                                                   (estimate)
+Static IR drop, VDD / VSS                          0.657% / 1.104%                        1.6%        ir
 =================================================  =====================================  ==========  ============
 
 The clock insertion and skew come from the project's clock check on the
 sign-off's extraction, and the slew, arrival and port skew from the
-sign-off's clocks check. mbist and shift give the func figures.
+sign-off's clocks check. mbist and shift give the func figures. The power
+and the drop include the SRAMs' access power, which the power analysis
+leaves out of their clock pins, as an estimate: each macro draws the
+figure of its type's busiest instance in the update window, 0.394 mW for
+the 512x64, 0.600 mW for the 256x48 and 0.046 mW for the 256x64 macro
+(run record SRAM access power on the update window).
 
 Open items
 ----------

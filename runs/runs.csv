@@ -24,3 +24,6 @@ r10_tie_eco,2026-12-26,05dbbf9,tie_eco,8,132516,2263740,0.035,0.000,0.050,,0,bui
 sram_power,2026-12-26,6f29b46,sram_power,8,,,,,,,,build/sram_power; RTL workload; SRAM accesses counted on the update window (24990 clk cycles) and priced from the typical Liberty: 6.197 mW; worst 0.394 / 0.600 / 0.046 mW; power,ir on r9_route with them 135.8 mW and 0.657% / 1.104%; runs/sram_power.rst
 top_views_r9,2026-12-26,6f29b46,top_views,8,,,,,,,1,build/top_r9; views of r9_route at a test top: 224 of 224 pins; 1 router marker (abstract obstruction over axi_rresp[1]); 4 antenna violations on the shared constant net; models func-only; runs/top_views_r9.rst
 top_views_r10,2026-12-26,d6caa8f,top_views,8,,,,,,,0,build/top; views of r10_tie_eco with pins cut free and test-mode models: 224 of 224 pins; 0 markers; 0 antenna violations; model within -8.3/+7.3 ps of flat but 22 long-wire inputs (hold up to 70.4 ps) and rst_n removal; runs/top_views_r10.rst
+signoff_r10,2026-12-26,016458f,signoff,8,132516,2263740,0.036,0.000,0.048,0,0,fresh clone (layout built at 08e7ee3 and pulled); whole make signoff on signoff/lapidary_fxap_eco.toml: SIGNOFF PASS (31 passed; levels faults record N/A; frozen passed) in 38 min then every own check passed (44 min 21 s in all); power 135.8 mW with 7.378 mW of SRAM access estimate; IR 0.657% / 1.104%; runs/signoff_r10.rst
+release_r10,2026-12-26,016458f,signoff,8,132516,2263740,0.036,0.000,0.048,0,0,fresh clone; signoff --release whole on signoff/lapidary_fxap_eco.toml: SIGNOFF PASS (32 passed; levels faults N/A) in 40 min 44 s; record 25 of 25 within tolerance; runs/signoff_r10.rst
+base_r9,2026-12-26,016458f,signoff,8,132502,2263638,,,,,,build/flow; signoff/lapidary_fxap.toml on r9_route with the SRAM access power: --only lock rebuilt power ir passed; 135.8 mW; IR 0.657% / 1.104%; runs/signoff_r10.rst

@@ -219,8 +219,9 @@ Not checked
   other pins' internal power is left to the sign-off's analysis.
 - The burst case and the other phases of a sample are outside the window
   and were not estimated.
-- The lines were not run in a whole sign-off, only with ``--only power,ir``,
-  and not on the settings as split into ``signoff/block.toml`` (that split
-  was only validated with ``signoff validate``).
+- The runs above judged ``r9_route`` with ``--only power,ir``. The whole
+  run ``signoff_r10`` then took the lines from ``signoff/block.toml`` on the
+  ECO's layout and gave the same figures: 135.8 mW, 7.378 mW in the
+  macros, drop 0.657% / 1.104% (``runs/signoff_r10.rst``).
 - Each 512x64 instance is charged as bank 13, which overstates banks 0 to 12
   and 16 in the power and in the drop near them.

@@ -72,6 +72,13 @@ Antenna violations               0                 0
 Setup / hold at the flow         +0.035 / +0.050   +0.035 / +0.050
 ===============================  ================  ================
 
+.. image:: ../doc/images/constant_outputs.png
+   :width: 640
+
+The picture (``make pictures``) shows the east edge between y 1760 and
+1820 um, with the wires of the 14 port nets running from their ties to the
+pins at the die edge.
+
 ``make port_nets`` reads the PINS and NETS sections of the released DEF and
 fails where two ports share a net. ``make port_nets_case`` runs it on the
 final stage's DEF, where it fails as it should::
