@@ -101,9 +101,15 @@ export CHAIN_SPREAD = 8
 export PLACE_DENSITY = 0.70
 
 # Placement repair
-# Repair after legalizing reads the chains' wires and the trees of the stitch step.
-export PLACE_SETUP_MARGIN = 0.0
-export MAX_WIRE_LENGTH = 1400
+# Repair after legalizing reads the chains' wires and the trees of the stitch step. Setup reads
+# worse once wires go round the macros at global route, so placement and the tree repair with
+# margin. Repeaters are sized for the flow's own slew bound: at the library's limit the repair left
+# sg13g2_buf_1 repeaters driving 0.2 pF at 1.2 ns of slew on the MBIST buses.
+export PLACE_SETUP_MARGIN = 0.3
+export CTS_SETUP_MARGIN = 0.2
+export GRT_SETUP_MARGIN = 0.1
+export FLOW_MAX_SLEW = 0.6
+export MAX_WIRE_LENGTH = 800
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
@@ -113,6 +119,8 @@ export CTS_MAX_SKEW = 0.3
 export HOLD_MARGIN = 0.1
 # Buffer for an input port that the repairs joined to logic again
 export PORT_BUFFER = sg13g2_buf_2
+# Buffer beside each signal pin, placed before global placement
+export PIN_BUFFER = sg13g2_buf_4
 
 # Global route
 # Metal1 carries the rails and pin access, Metal2 the pin escapes; the upper layers keep more tracks.
@@ -127,12 +135,6 @@ export ROUTE_ITERATIONS = 64
 # Nets within this many microns of a marker are routed again with its own (flow/mend.tcl)
 export MEND_REACH = 4
 
-# Constant outputs
-# The ECO after the final stage gives each output port that shares a tie cell's net a tie cell of its
-# own, in the free filler run nearest its pin, looking this many microns around the pins. The pins
-# lie on the die edge, 66.72 um outside the core on the west and east.
-export TIE_REACH = 100
-
 # Repair on the routed layout
 # The sign-off extracts with the kit's nominal rules and the technology LEF's cut resistances, which
 # the database does not take from the LEF, and reads 1.12 times the capacitance at the slow corner and
@@ -142,6 +144,7 @@ export TIE_REACH = 100
 export SLOW_CAP_SCALE = 1.12
 export FAST_CAP_SCALE = 0.88
 export CUT_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
-export ROUTED_SETUP_MARGIN = 0.03
+# The setup margin aims above the block's goal of 0.155 ns, which the sign-off reads a few ps apart.
+export ROUTED_SETUP_MARGIN = 0.19
 export ROUTED_HOLD_MARGIN = 0.04
 export DESIGN_MARGIN = 10

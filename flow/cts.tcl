@@ -27,7 +27,7 @@ report_clock_skew -digits 3
 report_clock_latency -digits 3 > $::env(STAGE_DIR)/latency.rpt
 
 # Repair timing on the propagated clocks
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
@@ -38,6 +38,7 @@ check_placement
 estimate_parasitics -placement
 puts "cts: setup WNS [format %.3f [sta::worst_slack -max]] ns, TNS [format %.3f [sta::total_negative_slack -max]] ns"
 puts "cts: hold WNS [format %.3f [sta::worst_slack -min]] ns, TNS [format %.3f [sta::total_negative_slack -min]] ns"
+report_classes cts
 report_design_area
 
 # Save

@@ -24,6 +24,15 @@ repair_routed_antennas [list -bottom_routing_layer $bottom -top_routing_layer $t
 set violations [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]
 puts "eco: $violations antenna violations left"
 run_hook eco_after
+
+# Leave the mend stage a marker report, also when no routing here wrote one
+set marker_report $::env(STAGE_DIR)/route_drc.rpt
+if {![file exists $marker_report]} {
+    if {$::markers > 0} {
+        error "eco: $::markers markers left, but no marker report"
+    }
+    close [open $marker_report w]
+}
 report_readings eco
 
 # Save

@@ -10,8 +10,11 @@ read_sdc $::env(FLOW_SDC)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set site_width 0.48
-set row_height 3.78
+foreach lib [[ord::get_db] getLibs] {
+    if {[set core_site [$lib findSite CoreSite]] ne "NULL"} break
+}
+set site_width [expr {double([$core_site getWidth]) / $dbu}]
+set row_height [expr {double([$core_site getHeight]) / $dbu}]
 
 # Measure the netlist
 set cell_area 0.0
@@ -92,6 +95,21 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Read the horizontal track pitch back from the grid
+set tech [ord::get_db_tech]
+set track_pitch ""
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "HORIZONTAL"} continue
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} continue
+    set lines [$grid getGridY]
+    set track_pitch [expr {double([lindex $lines 1] - [lindex $lines 0]) / $dbu}]
+    break
+}
+if {$track_pitch eq ""} {
+    error "no horizontal routing layer has tracks"
+}
 
 # Find the banks
 # Each macro's bank index is the first number in its instance name, and the instance path up to that
@@ -212,7 +230,7 @@ foreach tier {2 3 4 5} {
 foreach tier {3 5} {
     set least [expr {$tier_y([expr {$tier - 1}]) + $macro_height + $::env(WELL_GAP)}]
     while {$tier_y($tier) < $least - 1e-6} {
-        set tier_y($tier) [expr {$tier_y($tier) + 0.42}]
+        set tier_y($tier) [expr {$tier_y($tier) + $track_pitch}]
     }
     puts [format "floorplan: tier %d is %.2f um above tier %d" $tier \
         [expr {$tier_y($tier) - $tier_y([expr {$tier - 1}]) - $macro_height}] [expr {$tier - 1}]]
@@ -291,7 +309,35 @@ set_io_pin_constraint -pin_names [get_ports sample_*] -region left:[expr {$corne
 set_io_pin_constraint -pin_names [get_ports antinoise_*] -region right:*
 set_io_pin_constraint -pin_names [get_ports axi_*] -region top:*
 set_io_pin_constraint -pin_names [concat [get_ports tap_*] [get_ports scan_*]] -region bottom:*
-place_pins -hor_layers $layer_h -ver_layers $layer_v -corner_avoidance 20
+
+# Keep pins off the edges that macros face
+# Each signal pin gets a buffer or tie cell in the core row nearest to it, so a pin in front of a
+# macro would leave its net the macro's depth long.
+set excluded {}
+set core_box [$block getCoreArea]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set pad [expr {round($halo * $dbu)}]
+    set near [expr {round(($halo + 2 * $row_height) * $dbu)}]
+    set x1 [expr {double([$box xMin] - $pad) / $dbu}]
+    set x2 [expr {double([$box xMax] + $pad) / $dbu}]
+    set y1 [expr {double([$box yMin] - $pad) / $dbu}]
+    set y2 [expr {double([$box yMax] + $pad) / $dbu}]
+    if {[$box yMin] - [$core_box yMin] < $near} {
+        lappend excluded -exclude bottom:$x1-$x2
+    }
+    if {[$core_box yMax] - [$box yMax] < $near} {
+        lappend excluded -exclude top:$x1-$x2
+    }
+    if {[$box xMin] - [$core_box xMin] < $near} {
+        lappend excluded -exclude left:$y1-$y2
+    }
+    if {[$core_box xMax] - [$box xMax] < $near} {
+        lappend excluded -exclude right:$y1-$y2
+    }
+}
+puts "floorplan: [expr {[llength $excluded] / 2}] edge spans in front of macros kept free of pins"
+place_pins -hor_layers $layer_h -ver_layers $layer_v -corner_avoidance 20 {*}$excluded
 
 # Save
 set_routing_layers -signal $::env(SIGNAL_LAYERS)

@@ -15,12 +15,13 @@ foreach {layer adjustment} $::env(GRT_ADJUST) {
 }
 global_route -congestion_iterations 100 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 
-# Repair slew, capacitance and long wires on the routed estimate, rerouting only what changed
-# Setup and hold are repaired after detailed routing on extracted wires, since the estimate here
-# reads setup about 3 ns worse than extraction does.
+# Repair limits and setup on the routed estimate, rerouting only what changed
+# Wires that go round the macros are longer than placement saw. Hold waits for extracted wires.
 estimate_parasitics -global_routing
+set_max_transition $::env(FLOW_MAX_SLEW) [current_design]
 global_route -start_incremental
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(DESIGN_MARGIN) -cap_margin $::env(DESIGN_MARGIN)
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_pin_swap
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 check_placement
@@ -32,8 +33,10 @@ check_placement
 
 # Report
 estimate_parasitics -global_routing
-puts "grt: setup WNS [format %.3f [sta::worst_slack -max]] ns, TNS [format %.3f [sta::total_negative_slack -max]] ns"
+puts "grt: mbist setup WNS [format %.3f [sta::worst_slack -max]] ns, TNS [format %.3f [sta::total_negative_slack -max]] ns"
 puts "grt: hold WNS [format %.3f [sta::worst_slack -min]] ns, TNS [format %.3f [sta::total_negative_slack -min]] ns"
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $::env(STAGE_DIR)/setup.rpt
+report_classes grt
 report_design_area
 
 # Save
@@ -41,3 +44,9 @@ write_guides $::env(STAGE_DIR)/lapidary_fxap.guide
 write_db $::env(STAGE_DIR)/lapidary_fxap.odb
 write_def $::env(STAGE_DIR)/lapidary_fxap.def
 puts "grt: written to $::env(STAGE_DIR)"
+
+# Report func as well
+# The flow's constraints are mbist's. func adds case analysis that holds the MBIST selects.
+read_sdc constraints/func.sdc
+puts "grt: func setup WNS [format %.3f [sta::worst_slack -max]] ns, TNS [format %.3f [sta::total_negative_slack -max]] ns"
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $::env(STAGE_DIR)/func_setup.rpt

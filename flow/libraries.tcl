@@ -140,3 +140,47 @@ proc report_readings {stage} {
     puts "$stage: hold WNS [format %.3f [sta::worst_slack -min]] ns, TNS [format %.3f [sta::total_negative_slack -min]] ns (fast reading)"
     report_checks -path_delay min -group_path_count 10 -digits 3 > $::env(STAGE_DIR)/hold.rpt
 }
+
+# Report the worst setup slack of each class of path
+# Classes follow the units that the paths start or end in, the first matching pattern winning.
+set ::path_classes {
+    ports        {^[^./]+$}
+    reset        {u_clock_reset}
+    sram_outputs {u_macro/}
+    mbist        {u_mbist_ctrl|\.mismatch|u_tap_ctrl}
+    lanes        {u_lane_array|u_adder_tree}
+    gram_solve   {u_gram_solve|u_reciprocal|u_solve}
+    crossbar     {u_crossbar}
+    sequencer    {u_sequencer}
+    banks        {u_memory_banks}
+    axi          {u_axi_slave}
+}
+proc path_class {start end} {
+    foreach {class pattern} $::path_classes {
+        if {[regexp $pattern $start] || [regexp $pattern $end]} {
+            return $class
+        }
+    }
+    return other
+}
+proc report_classes {stage {count 3000}} {
+    set worst [dict create]
+    set below [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        set class [path_class $start $end]
+        if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
+            dict set worst $class [list $slack $start $end]
+        }
+        if {$slack < 0.155} {
+            dict incr below $class
+        }
+    }
+    foreach class [lsort [dict keys $worst]] {
+        lassign [dict get $worst $class] slack start end
+        set count [expr {[dict exists $below $class] ? [dict get $below $class] : 0}]
+        puts [format "%s: class %-12s worst %7.3f ns, %5d ends under 0.155 ns, %s -> %s" $stage $class $slack $count $start $end]
+    }
+}

@@ -105,9 +105,19 @@ foreach group [lsort -integer -index 0 $groups] {
     }
 }
 
+# Find the net behind a scan input's pin buffer
+proc scan_in_net {index} {
+    set net [[$::block findBTerm "scan_in\[$index\]"] getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match pin_buffer_* [[[lindex $loads 0] getInst] getName]]} {
+        return [[[[lindex $loads 0] getInst] findITerm X] getNet]
+    }
+    return $net
+}
+
 # Find the gate in front of each scan output that reads its scan input
 proc chain_end_pin {index} {
-    set in_net [[$::block findBTerm "scan_in\[$index\]"] getNet]
+    set in_net [scan_in_net $index]
     set out_net [[$::block findBTerm "scan_out\[$index\]"] getNet]
     set frontier [list $out_net]
     for {set depth 0} {$depth < 4} {incr depth} {
@@ -150,7 +160,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set start $stop
     lappend lengths [llength $members]
 
-    set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set in_net [scan_in_net $chain]
     set end_pin [chain_end_pin $chain]
     set previous_net $in_net
     set previous_key ""
