@@ -25,7 +25,7 @@ CLOCK_CHECK = python3 scripts/clock_tree_check.py --def $(DEF) --lef $(TECH_LEF)
     --tool '$(LAYOUT_CHECK_RUN)' --jobs $(LAYOUT_CHECK_JOBS)
 
 .PHONY: clock_tree_check clock_slew_check hold_buffers tm2_spacing gds_cells gds_cells_cases port_nets port_nets_case \
-        outline_check layout_checks layout_check_cases unit_report unit_report_case
+        port_load port_load_cases outline_check layout_checks layout_check_cases unit_report unit_report_case
 
 # Clock insertion and skew in every mode and corner
 clock_tree_check:
@@ -81,15 +81,66 @@ gds_cells_cases: $(SRAM_GDS)
 port_nets:
 	python3 scripts/port_nets.py $(DEF)
 
-# The same check on the final stage's DEF, whose constant outputs share one tie cell's net
+# The same check on a copy of the DEF with the second port joined to the first port's net
 # (it must fail)
-port_nets_case: $(BUILD)/final/lapidary_fxap.odb
+PORT_CASES = $(LAYOUT_CHECKS)/port_cases
+JOINED_PORTS ?= antinoise_data[0] antinoise_data[1]
+port_nets_case: $(DEF)
+	mkdir -p $(PORT_CASES)
+	python3 tests/cases/layout/port_inputs.py join --def $(DEF) --ports $(foreach port,$(JOINED_PORTS),'$(port)') \
+	    --out $(PORT_CASES)/joined.def
+	python3 scripts/port_nets.py $(PORT_CASES)/joined.def > $(PORT_CASES)/port_nets_case.rpt 2>&1; \
+	    status=$$?; cat $(PORT_CASES)/port_nets_case.rpt; rm $(PORT_CASES)/joined.def; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: [0-9]* nets join more than one port' $(PORT_CASES)/port_nets_case.rpt \
+	    && grep -qF 'joins 2 pins: $(JOINED_PORTS)' $(PORT_CASES)/port_nets_case.rpt; then \
+	    echo "port_nets_case: the joined DEF fails, as it should"; \
+	else echo "port_nets_case: the check exited with $$status on the joined DEF, without the expected failure"; exit 1; fi
+
+# Net capacitance of every signal port at the slow corner
+# The sign-off's slow extraction is read where SPEF_DIR is set, else the released layout's slow reading.
+PORT_LOAD_SPEF = $(if $(SPEF_DIR),$(SPEF_DIR)/slow_*.spef,$(RELEASE)/lapidary_fxap_slow.spef)
+PORT_LOAD_LIMIT ?= 0.030
+CLOCK_PORTS ?= clk tap_tck
+PORT_LOAD = python3 scripts/port_load.py --limit-pf $(PORT_LOAD_LIMIT) --skip $(CLOCK_PORTS)
+port_load:
 	mkdir -p $(LAYOUT_CHECKS)
-	python3 scripts/port_nets.py $(BUILD)/final/lapidary_fxap.def > $(LAYOUT_CHECKS)/port_nets_case.rpt 2>&1; \
-	    status=$$?; cat $(LAYOUT_CHECKS)/port_nets_case.rpt; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL: 1 nets join more than one port' $(LAYOUT_CHECKS)/port_nets_case.rpt; then \
-	    echo "port_nets_case: the final stage's DEF fails, as it should"; \
-	else echo "port_nets_case: the check exited with $$status on the final stage's DEF, without the expected failure"; exit 1; fi
+	$(PORT_LOAD) --def $(DEF) --spef $(PORT_LOAD_SPEF) > $(LAYOUT_CHECKS)/port_load.rpt 2>&1; \
+	    status=$$?; cat $(LAYOUT_CHECKS)/port_load.rpt; exit $$status
+
+# The same check on a port's net raised above the limit and on a SPEF without it (both spoiled from
+# the inputs above), on a DEF without pins, and on a small layout within the limit
+# The raised total must stay above every real port's figure, so that the port is named as the worst.
+LOAD_CASE_PORT ?= axi_araddr[9]
+port_load_cases:
+	mkdir -p $(PORT_CASES)
+	python3 tests/cases/layout/port_inputs.py spef --def $(DEF) --spef $(PORT_LOAD_SPEF) --port '$(LOAD_CASE_PORT)' \
+	    --total-pf 1.0 --out $(PORT_CASES)/raised.spef
+	$(PORT_LOAD) --def $(DEF) --spef $(PORT_CASES)/raised.spef > $(PORT_CASES)/raised.rpt 2>&1; \
+	    status=$$?; tail -3 $(PORT_CASES)/raised.rpt; rm $(PORT_CASES)/raised.spef; \
+	if [ $$status -eq 1 ] && grep '^FAIL: ' $(PORT_CASES)/raised.rpt | grep -qF 'worst $(LOAD_CASE_PORT) 1.0000 pF'; then \
+	    echo "port_load_cases: the raised net of $(LOAD_CASE_PORT) fails, as it should"; \
+	else echo "port_load_cases: the check exited with $$status on the raised net, without the expected failure"; exit 1; fi
+	python3 tests/cases/layout/port_inputs.py spef --def $(DEF) --spef $(PORT_LOAD_SPEF) --port '$(LOAD_CASE_PORT)' \
+	    --drop --out $(PORT_CASES)/dropped.spef
+	$(PORT_LOAD) --def $(DEF) --spef $(PORT_CASES)/dropped.spef > $(PORT_CASES)/dropped.rpt 2>&1; \
+	    status=$$?; tail -3 $(PORT_CASES)/dropped.rpt; rm $(PORT_CASES)/dropped.spef; \
+	if [ $$status -eq 2 ] && grep -qF 'no *D_NET for $(LOAD_CASE_PORT) ' $(PORT_CASES)/dropped.rpt \
+	    && grep -q '^error: ' $(PORT_CASES)/dropped.rpt; then \
+	    echo "port_load_cases: the SPEF without the net of $(LOAD_CASE_PORT) stops the check, as it should"; \
+	else echo "port_load_cases: the check exited with $$status on the SPEF without the net, without the expected error"; exit 1; fi
+	sed '/^PINS /,/^END PINS/d' $(DEF) > $(PORT_CASES)/no_pins.def
+	$(PORT_LOAD) --def $(PORT_CASES)/no_pins.def --spef $(PORT_LOAD_SPEF) > $(PORT_CASES)/no_pins.rpt 2>&1; \
+	    status=$$?; cat $(PORT_CASES)/no_pins.rpt; rm $(PORT_CASES)/no_pins.def; \
+	if [ $$status -eq 2 ] && grep -q '^error: no PINS section' $(PORT_CASES)/no_pins.rpt; then \
+	    echo "port_load_cases: the DEF without pins stops the check, as it should"; \
+	else echo "port_load_cases: the check exited with $$status on the DEF without pins, without the expected error"; exit 1; fi
+	python3 tests/cases/layout/port_inputs.py small --out $(PORT_CASES)/small
+	python3 scripts/port_load.py --def $(PORT_CASES)/small/small.def --spef $(PORT_CASES)/small/small.spef --skip clk \
+	    > $(PORT_CASES)/small.rpt 2>&1; status=$$?; cat $(PORT_CASES)/small.rpt; \
+	if [ $$status -eq 0 ] && grep -qF 'PASS: 2 extracted signal ports within 0.030 pF, 1 unconnected, worst scan_in[8] 0.0290 pF' \
+	    $(PORT_CASES)/small.rpt; then \
+	    echo "port_load_cases: the small layout passes at 29 fF, as it should"; \
+	else echo "port_load_cases: the check exited with $$status on the small layout, without the expected pass"; exit 1; fi
 
 # Outline, utilization, pins and macros of the routed layout
 outline_check:
@@ -97,7 +148,7 @@ outline_check:
 	    --lef $(CELL_LEF) $(MACRO_LEFS)
 
 layout_checks:
-	$(MAKE) -k clock_tree_check clock_slew_check hold_buffers tm2_spacing gds_cells port_nets outline_check
+	$(MAKE) -k clock_tree_check clock_slew_check hold_buffers tm2_spacing gds_cells port_nets port_load outline_check
 
 # Run each check on bad and good inputs
 # CASE_DEF is spoiled for the outline cases; the others are written from nothing.
