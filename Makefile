@@ -12,9 +12,9 @@ export PNR_THREADS
 export SYNTH_THREADS
 
 comma := ,
-# The released layout is the tie-cell ECO on the final stage's database
-RELEASE = $(BUILD)/tie_eco
-STAGES := floorplan pdn scan place stitch dplace cts grt route eco_shift eco mend final tie_eco
+# The released layout is the final stage's
+RELEASE = $(BUILD)/final
+STAGES := floorplan pdn scan place stitch dplace cts grt route eco_shift eco mend final
 db = $(BUILD)/$(1)/lapidary_fxap.odb
 
 .PHONY: synth $(STAGES) early report pictures readings check signoff ci clean
@@ -56,13 +56,12 @@ $(eval $(call stage,eco_shift,$(call db,route),slow fast,eco,constraints/shift.s
 $(eval $(call stage,eco,$(call db,eco_shift),slow fast))
 $(eval $(call stage,mend,$(call db,eco),slow fast))
 $(eval $(call stage,final,$(call db,mend),slow fast))
-$(eval $(call stage,tie_eco,$(call db,final),slow fast))
 
 # One SRAM layout for the stream, each shared cell checked equal and written once
 $(SRAM_GDS): scripts/gds_cells.py
 	mkdir -p $(dir $@)
 	$(KLAYOUT_PYTHON) scripts/gds_cells.py merge --out $@ $(filter-out %/sg13g2_stdcell.gds,$(KIT_GDS))
-$(call db,final) $(call db,tie_eco): $(SRAM_GDS)
+$(call db,final): $(SRAM_GDS)
 
 # Report the placed design: timing by mode, densities, global route and pictures
 report: $(call db,dplace)
@@ -128,11 +127,11 @@ include top/top.mk
 # this layout. Every check runs, and the target fails at the end if any of them failed.
 # The constraints set no clock-path slew limit, so the slew check only reports.
 SIGNOFF_OUT ?= $(BUILD)/signoff
-SIGNOFF_CONFIG ?= signoff/lapidary_fxap_eco.toml
+SIGNOFF_CONFIG ?= signoff/lapidary_fxap.toml
 # SIGNOFF_ARGS adds options to the whole run, such as --record
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check outline_check clock_tree_check clock_slew_check hold_buffers tm2_spacing gds_cells \
-              port_nets scan_shift reset_xcheck mbist_tap_gate equiv top_views
+              port_nets port_load scan_shift reset_xcheck mbist_tap_gate equiv top_views
 signoff: $(RELEASE)/lapidary_fxap.odb built_views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
@@ -144,40 +143,30 @@ signoff: $(RELEASE)/lapidary_fxap.odb built_views
 	exit $$status
 
 # Continuous integration
-# Each step is timed, and make stops at the first that fails. Threads are pinned so that the layout
-# repeats from run to run.
+# The function checks run beside synthesis and the layout, the early check once the placement is
+# built, and the checks of the routed layout side by side once it is routed. Every check runs, and
+# the target fails at the end if any of them failed. Threads are pinned so that the layout repeats
+# from run to run.
 CI_THREADS := 6
-ci_step = @echo "ci: $(1)"; start=$$(date +%s); $(1) || exit 1; echo "ci: $(1) took $$(( $$(date +%s) - start )) s"
+CI_JOBS := 4
+CI_FUNCTION := lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage
+CI_CHECKS := check outline_check hold_buffers tm2_spacing gds_cells gds_cells_cases port_nets port_nets_case \
+             port_load port_load_cases layout_check_cases equiv equiv_bad scan_shift reset_xcheck mbist_tap_gate \
+             gate_faults sram_power sram_power_cases built_views views_faults top_views top_views_cases
+ci_time = start=$$(date +%s); $(1) || status=1; echo "ci: $(2) took $$(( $$(date +%s) - start )) s"
+
+.PHONY: ci_function
 
 ci:
-	$(call ci_step,python3 model/test_model.py)
-	$(call ci_step,python3 model/test_gram.py)
-	$(call ci_step,$(SIGNOFF) run signoff/lapidary_fxap.toml -j $(SIGNOFF_CORES) --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out build/ci_function)
-	$(call ci_step,$(MAKE) synth SYNTH_THREADS=$(CI_THREADS))
-	$(call ci_step,$(MAKE) final PNR_THREADS=$(CI_THREADS))
-	$(call ci_step,$(MAKE) tie_eco PNR_THREADS=$(CI_THREADS))
-	$(call ci_step,$(MAKE) check PNR_THREADS=$(CI_THREADS))
-	$(call ci_step,$(MAKE) outline_check)
-	$(call ci_step,$(MAKE) hold_buffers)
-	$(call ci_step,$(MAKE) tm2_spacing)
-	$(call ci_step,$(MAKE) gds_cells)
-	$(call ci_step,$(MAKE) gds_cells_cases)
-	$(call ci_step,$(MAKE) port_nets)
-	$(call ci_step,$(MAKE) port_nets_case)
-	$(call ci_step,$(MAKE) layout_check_cases)
-	$(call ci_step,$(MAKE) early)
-	$(call ci_step,$(MAKE) equiv)
-	$(call ci_step,$(MAKE) equiv_bad)
-	$(call ci_step,$(MAKE) scan_shift)
-	$(call ci_step,$(MAKE) reset_xcheck)
-	$(call ci_step,$(MAKE) mbist_tap_gate)
-	$(call ci_step,$(MAKE) gate_faults)
-	$(call ci_step,$(MAKE) sram_power)
-	$(call ci_step,$(MAKE) sram_power_cases)
-	$(call ci_step,$(MAKE) built_views PNR_THREADS=$(CI_THREADS))
-	$(call ci_step,$(MAKE) views_faults PNR_THREADS=$(CI_THREADS))
-	$(call ci_step,$(MAKE) top_views)
-	$(call ci_step,$(MAKE) top_views_cases)
+	@status=0; \
+	$(call ci_time,python3 model/test_model.py && python3 model/test_gram.py,model tests); \
+	$(call ci_time,$(MAKE) -k -j 3 --output-sync=target ci_function final early \
+	    SYNTH_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS),function checks beside the layout and early check); \
+	$(call ci_time,$(MAKE) -k -j $(CI_JOBS) --output-sync=target $(CI_CHECKS) PNR_THREADS=$(CI_THREADS),checks of the routed layout); \
+	exit $$status
+
+ci_function:
+	$(SIGNOFF) run signoff/lapidary_fxap.toml -j $(SIGNOFF_CORES) --only $(CI_FUNCTION) --out build/ci_function
 
 clean:
 	rm -rf $(BUILD)

@@ -9,3 +9,9 @@ layout = "build/flow"
 synth = "$layout/synth/lapidary_fxap.v"
 def = "$layout/final/lapidary_fxap.def"
 gds = "$layout/final/lapidary_fxap.gds"
+
+# Setup margin kept for later changes to the routed block: 2% of the clk period beyond the
+# setup uncertainty, in every mode at the slow corner
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.155
