@@ -259,8 +259,33 @@ set band2_high $tier_y(4)
 set inst [dict get $bank_inst $history]
 set history_height [expr {double([[$inst getMaster] getWidth]) / $dbu}]
 set y [snap [expr {($band2_low + $band2_high - $history_height) / 2}] $core_y $row_height]
-place_macro -macro_name [$inst getName] -location [list $core_x $y] -orientation R90 -exact
-puts [format "floorplan: bank %2d in the west strip, (%.2f, %.2f) R90" $history $core_x $y]
+
+# Centre its pin column on a vertical track
+# Turned, its pins form one Metal2 column 0.26 um wide on the east edge. At the core's edge the
+# first Metal2 track ran 0.16 um east of the pins, inside the 0.21 um spacing, and the jogs of
+# two pins 0.51 um apart on it ended 0.20 um apart. On a track through the column every pin is
+# entered on that track.
+set master [$inst getMaster]
+set columns {}
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set pin $mterm
+    set box [$mterm getBBox]
+    lappend columns [expr {[$master getHeight] - ([$box yMin] + [$box yMax]) / 2}]
+}
+set columns [lsort -unique $columns]
+if {[llength $columns] != 1} {
+    error "bank $history has its signal pins in [llength $columns] columns"
+}
+set offset [lindex $columns 0]
+set pin_layer [[lindex [[lindex [$pin getMPins] 0] getGeometry] 0] getTechLayer]
+set tracks [[$block findTrackGrid $pin_layer] getGridX]
+set column [expr {round($core_x * $dbu) + $offset}]
+set track [lindex $tracks [expr {[lsearch -integer -sorted -bisect $tracks [expr {$column - 1}]] + 1}]]
+set x [expr {double($track - $offset) / $dbu}]
+place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R90 -exact
+puts [format "floorplan: bank %2d in the west strip, (%.2f, %.2f) R90, pins on the %s track at %.2f" \
+    $history $x $y [$pin_layer getName] [expr {$track / double($dbu)}]]
 
 # Keep cells off the macros
 foreach inst $macros {
