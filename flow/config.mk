@@ -128,6 +128,9 @@ export GRT_ADJUST = Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
 
+# Detailed routing starts only with setup at global route within 5% of the clk period
+export GRT_SETUP_FLOOR = 0.388
+
 # Detailed route and fill
 # Fillers only, since decap cells break the Metal1 rule M1.b
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

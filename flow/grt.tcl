@@ -33,7 +33,8 @@ check_placement
 
 # Report
 estimate_parasitics -global_routing
-puts "grt: mbist setup WNS [format %.3f [sta::worst_slack -max]] ns, TNS [format %.3f [sta::total_negative_slack -max]] ns"
+set setup_wns(mbist) [sta::worst_slack -max]
+puts "grt: mbist setup WNS [format %.3f $setup_wns(mbist)] ns, TNS [format %.3f [sta::total_negative_slack -max]] ns"
 puts "grt: hold WNS [format %.3f [sta::worst_slack -min]] ns, TNS [format %.3f [sta::total_negative_slack -min]] ns"
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $::env(STAGE_DIR)/setup.rpt
 report_classes grt
@@ -48,5 +49,13 @@ puts "grt: written to $::env(STAGE_DIR)"
 # Report func as well
 # The flow's constraints are mbist's. func adds case analysis that holds the MBIST selects.
 read_sdc constraints/func.sdc
-puts "grt: func setup WNS [format %.3f [sta::worst_slack -max]] ns, TNS [format %.3f [sta::total_negative_slack -max]] ns"
+set setup_wns(func) [sta::worst_slack -max]
+puts "grt: func setup WNS [format %.3f $setup_wns(func)] ns, TNS [format %.3f [sta::total_negative_slack -max]] ns"
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $::env(STAGE_DIR)/func_setup.rpt
+
+# Stop before detailed routing where setup is still far from met
+foreach mode {func mbist} {
+    if {$setup_wns($mode) < -$::env(GRT_SETUP_FLOOR)} {
+        error "grt: $mode setup WNS [format %.3f $setup_wns($mode)] ns is below -$::env(GRT_SETUP_FLOOR) ns"
+    }
+}
