@@ -149,6 +149,19 @@ Test-Logic-Reset after five tck cycles with tap_tms high. In shift and
 capture, scan_mode bypasses the synchronizer and rst_n drives every
 register's reset directly, so hold it still around the capture edge.
 
+Time rst_n for setup only, in every mode. The timing models carry a setup
+arc from rst_n to clk and no removal arc, so drop the removal check
+through the block's pin at your top (``u_block`` is the block's
+instance)::
+
+    set_false_path -hold -through [get_pins u_block/rst_n]
+
+In func and mbist the two-flop synchronizer takes a release at any point of
+the clk cycle. In shift and capture the synchronizer is bypassed, but rst_n
+is static test data that the tester holds still around the capture edge.
+There the same line also drops the hold check of the models' reset arc
+from rst_n to axi_arready.
+
 Port budgets
 ------------
 
@@ -168,8 +181,9 @@ rst_n                                       \-       one clk period            o
 
 Where the table gives one clk period, the constraints give your side no
 budget and instead bound the block's path from the port to one clk period,
-without clock latency. rst_n has no removal check. scan_mode is held by
-case analysis, low in func and mbist and high in shift and capture.
+without clock latency. rst_n has no removal check (section Resets).
+scan_mode is held by case analysis, low in func and mbist and high in
+shift and capture.
 
 The budgets count from the clock's arrival at the block register nearest
 the mean arrival, not from the clock pin. The SDC views turn them into
@@ -288,15 +302,29 @@ for your AXI clock and clock_phase, and a tck port. The router reads the
 abstract and connects all 224 signal pins with no marker and no antenna
 violation. The top is then timed in all four modes at the three corners,
 once with the timing models and once flat with the final netlist and its
-extraction, with the exceptions of the section Clocks only.
+extraction, with the exceptions of the sections Clocks and Resets only.
 
-On the layout of release 1.2 (run ``top_views_r10``) every port's setup
-and hold slack in the model lies within 8.3 ps below and 7.3 ps above the
-flat slack, except for the 22 inputs with long wires and the removal check
-on rst_n that the section Open items describes. The comparison fails at
-more than 10 ps of optimism unless the port is listed with its cause in
-``top/known_misses.txt``. The top gets no timing repair, and it is not
-streamed or checked with the kit's decks.
+In the layout of the t1 trial every signal input of the block drives one
+sg13g2_buf_4 in the core row nearest its pin, and every signal output is
+driven by one or by its own tie cell, so every port net is short. On that
+layout (run ``t1 trial``) the model's slack at each port lies within
+9.1 ps below and 3.1 ps above the flat slack. The bounds in ps, with the
+model's optimism positive, are:
+
+======  ============  ============  ==============  ==============
+Corner  func, mbist   func, mbist   shift, capture  shift, capture
+        setup         hold          setup           hold
+======  ============  ============  ==============  ==============
+slow    -6.8 to +3.1  -3.5 to +2.5  -9.1 to +3.1    -3.5 to +2.5
+typ     -5.0 to +2.7  -3.0 to +1.9  -5.4 to +2.7    -3.0 to +1.9
+fast    -2.9 to +2.0  -2.3 to +1.8  -2.9 to +2.0    -2.3 to +1.8
+======  ============  ============  ==============  ==============
+
+The comparison fails at more than 10 ps of optimism unless the port is
+listed with its cause in ``top/known_misses.txt``, which lists none on
+this layout. It also fails where either timing reports a hold path
+through rst_n, which the section Resets drops. The top gets no timing
+repair, and it is not streamed or checked with the kit's decks.
 
 Results
 -------
@@ -353,16 +381,6 @@ Open items
   paths through the same ports, and other corners, can differ by up to the
   spread of the reference register's early and late arrivals (0.245 ns for
   clk at the slow corner), run record Hand-off views of the r7 layout.
-* The timing models carry the long wires behind 22 inputs as pin
-  capacitance: scan_in[15:8], scan_in[5:0] and axi_wdata[31:24], whose
-  wire runs 0.12 to 0.27 pF to the first buffer. Their hold slack is up to
-  70 ps better in the model than flat at the slow corner (42 ps typical,
-  27 ps fast) and their setup slack up to 80 ps worse. Keep 70 ps of hold
-  margin on these inputs or time them flat. Buffers beside the pins inside
-  the block would remove the difference, which takes a new layout.
-* The timing models have no removal check on rst_n, because the block's
-  constraints leave it out. Flat timing of the test top gives it +1.12 ns
-  at the slow corner and +0.29 ns at the fast one.
 * rst_n during a memory test drops A_BIST_EN without park cycles. The
   memory clear after the release repairs any word this corrupts.
 * The test enables of the 19 macro clock gates are not tested by scan,

@@ -168,7 +168,7 @@ define view_fault
 	fi
 endef
 
-views_faults: $(VIEWS_DIR)/lapidary_fxap.lef $(VIEWS_WORK)/check_func.ok
+views_faults: $(VIEWS_DIR)/lapidary_fxap.lef $(VIEWS_WORK)/check_func.ok $(VIEWS_DIR)/$(call model_name,shift,slow).lib
 	mkdir -p $(FAULT_WORK)
 	python3 tests/cases/netlist_faults.py cut-scan $(FINAL_DIR)/lapidary_fxap.v $(FAULT_WORK)/cut_scan.v
 	$(call view_fault,python3 scripts/scan_chains.py $(FAULT_WORK)/cut_scan.v --chains $(SCAN_CHAINS) \
@@ -199,3 +199,7 @@ views_faults: $(VIEWS_DIR)/lapidary_fxap.lef $(VIEWS_WORK)/check_func.ok
 	python3 tests/cases/view_faults.py change-load $(VIEWS_WORK)/sdc_func_fast.sdc $(FAULT_WORK)/sdc_func_fast.sdc
 	$(call view_fault,python3 scripts/views.py merge-sdc $(VIEWS_WORK)/sdc_func_slow.sdc $(FAULT_WORK)/sdc_func_fast.sdc \
 	    $(FAULT_WORK)/merged_func.sdc,change_load,^error: line [0-9]+ differs)
+	python3 tests/cases/view_faults.py removal-arc --pin rst_n $(VIEWS_WORK)/model_shift_slow.lib \
+	    $(FAULT_WORK)/removal_arc.lib
+	$(call view_fault,python3 scripts/views.py liberty $(FAULT_WORK)/removal_arc.lib $(FAULT_WORK)/removal_arc_out.lib \
+	    --mode shift --corner slow,removal_arc,^error: rst_n has hold_rising arcs)

@@ -503,6 +503,17 @@ def liberty_summary(text):
     return pins, arcs, ranges
 
 
+def pin_arc_types(text, pin):
+    """Timing types of the arcs in one pin's group."""
+    start = re.search(rf'^(\s*)pin\("{re.escape(pin)}"\)\s*\{{', text, re.M)
+    if not start:
+        raise ViewError(f"the model has no pin {pin}")
+    end = re.compile(rf"^{start.group(1)}\}}", re.M).search(text, start.end())
+    if not end:
+        raise ViewError(f"the group of pin {pin} is not closed")
+    return re.findall(r"timing_type\s*:\s*(\w+)", text[start.end():end.start()])
+
+
 def finish_liberty(args):
     lines = read_body(args.input)
     text = "\n".join(lines)
@@ -517,6 +528,10 @@ def finish_liberty(args):
     strangers = sorted({related for related, _ in arcs} - known)
     if strangers:
         raise ViewError(f"arcs refer to {strangers}, not only to {', '.join(sorted(known - {'-'}))}")
+    # The integration notes drop rst_n's removal check in every mode, so the model must not carry one.
+    removal = sorted({kind for kind in pin_arc_types(text, "rst_n") if kind.startswith(("hold_", "removal_"))})
+    if removal:
+        raise ViewError(f"rst_n has {' and '.join(removal)} arcs, but its removal check is dropped in every mode")
     print(f"views_liberty: {len(pins)} pins, {sum(arcs.values())} arcs", flush=True)
     for (related, kind), count in sorted(arcs.items()):
         span = ranges.get((related, kind))

@@ -8,6 +8,16 @@ import sys
 # The model may read a port's slack better than flat timing by this much, in ns
 ALLOWED_OPTIMISM = 0.010
 
+# Checks that the integration notes drop at the top, so that neither timing may report a path
+UNTIMED = {
+    ("rst_n", "hold"): {
+        "func": "released through the reset synchronizer",
+        "mbist": "released through the reset synchronizer",
+        "shift": "held still by the tester",
+        "capture": "held still by the tester",
+    },
+}
+
 PORT_LINE = re.compile(r"^port (\S+) (input|output|clock|static) (\S+) setup (\S+) hold (\S+)$")
 
 
@@ -99,6 +109,7 @@ def compare(args):
     excuses = []
     rows = []
     no_paths = {}
+    untimed = {}
     uncompared = set()
     for mode in args.modes:
         for corner in args.corners:
@@ -122,6 +133,16 @@ def compare(args):
                 for check in ("setup", "hold"):
                     model_slack = model[port][1][check]
                     flat_slack = flat[port][1][check]
+                    rule = UNTIMED.get((port, check), {}).get(mode)
+                    if rule:
+                        if model_slack is None and flat_slack is None:
+                            untimed.setdefault((port, check), []).append((mode, corner, rule))
+                        else:
+                            failures.append(f"FAIL: {mode} {corner} {port} {check}: timed at the top (model "
+                                            f"{model_slack}, flat {flat_slack}), where the integration notes "
+                                            f"drop it ({rule})")
+                            mode_failures += 1
+                        continue
                     if model_slack is None and flat_slack is None:
                         no_paths.setdefault((port, check), []).append(f"{mode} {corner}")
                         continue
@@ -167,6 +188,12 @@ def compare(args):
     for (port, check), where in sorted(no_paths.items()):
         print(f"no path in either timing: {port} {check} in {len(where)} of {len(rows)} sessions"
               f"{'' if len(where) == len(rows) else ' (' + ', '.join(where) + ')'}")
+    for (port, check), where in sorted(untimed.items()):
+        modes = {}
+        for mode, _, rule in where:
+            modes.setdefault(rule, {})[mode] = None
+        rules = ", ".join(f"{rule} in {' and '.join(names)}" for rule, names in modes.items())
+        print(f"untimed by rule: {port} {check} in {len(where)} of {len(rows)} sessions ({rules})")
     for line in excuses:
         print(line)
     for entry in known:

@@ -32,6 +32,12 @@ if {$test_mode} {
         [get_pins -of_objects [get_nets scan_enable_q] -filter "direction == output"]
 }
 
+# Reset
+# rst_n is timed for setup only, in every mode, as the integration notes ask. In func and mbist the
+# block releases it through its own synchronizer, and in shift and capture the tester holds it still
+# around the capture edge, so its removal check has no edge to count from.
+set_false_path -hold -through [get_pins u_block/rst_n]
+
 # tck
 # The integration notes make tap_tck asynchronous to clk and axi_clk.
 set_clock_groups -asynchronous -group [get_clocks tck] -group [get_clocks -filter "name != tck" *]

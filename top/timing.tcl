@@ -48,8 +48,11 @@ proc block_constraints {} {
 proc block_pins {names} {
     return [lmap name $names {string cat u_block/ $name}]
 }
-read_sdc top/timing.sdc
-puts "top_timing: [llength [all_clocks]] clocks: [lsort [lmap clock [all_clocks] {get_name $clock}]]"
+
+# Read the top's constraints, or a faulty copy of them
+set top_sdc [expr {[info exists ::env(TOP_TIMING_SDC)] ? $::env(TOP_TIMING_SDC) : "top/timing.sdc"}]
+read_sdc $top_sdc
+puts "top_timing: $top_sdc read, [llength [all_clocks]] clocks: [lsort [lmap clock [all_clocks] {get_name $clock}]]"
 
 # Find the SoC pin at each block pin
 # Each input is driven by a buffer that serves it alone, and each output reaches the D pin of its

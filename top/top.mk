@@ -110,9 +110,10 @@ define top_case
 	fi
 endef
 
-top_views_cases: $(TOP_TIMING)/flat_func_slow.rpt $(TOP_LAYOUT)/pins.txt tests/cases/top/top_faults.py
+top_views_cases: $(TOP_TIMING)/flat_func_slow.rpt $(TOP_TIMING)/model_func_slow.rpt $(TOP_LAYOUT)/pins.txt \
+        tests/cases/top/top_faults.py
 	rm -rf $(TOP_CASE)
-	mkdir -p $(TOP_CASE)/optimistic $(TOP_CASE)/garbled $(TOP_CASE)/missing
+	mkdir -p $(TOP_CASE)/optimistic $(TOP_CASE)/garbled $(TOP_CASE)/missing $(TOP_CASE)/removal
 	python3 tests/cases/top/top_faults.py cut-route --inst u_block --pin tap_tdi $(TOP_LAYOUT)/soc_top.def \
 	    $(TOP_CASE)/cut_route.def
 	$(call top_case,$(TOP_PIN_CHECK) --def $(TOP_CASE)/cut_route.def,cut_route,1,^FAIL: .* of u_block/tap_tdi)
@@ -128,3 +129,9 @@ top_views_cases: $(TOP_TIMING)/flat_func_slow.rpt $(TOP_LAYOUT)/pins.txt tests/c
 	cp $(TOP_TIMING)/model_func_slow.rpt $(TOP_CASE)/missing/
 	$(call top_case,python3 top/compare_ports.py --dir $(TOP_CASE)/garbled --modes func --corners slow,garbled_report,2,^error: .*cannot parse)
 	$(call top_case,python3 top/compare_ports.py --dir $(TOP_CASE)/missing --modes func --corners slow,missing_report,2,^error: cannot read)
+	python3 tests/cases/top/top_faults.py drop-false-path --pin u_block/rst_n top/timing.sdc $(TOP_CASE)/timing.sdc
+	TOP_TIMING_SDC=$(TOP_CASE)/timing.sdc \
+	    $(call top_session,flat,func,slow,$(TOP_CASE)/removal/flat_func_slow.rpt,$(call top_model,func,slow))
+	cp $(TOP_TIMING)/model_func_slow.rpt $(TOP_CASE)/removal/
+	$(call top_case,python3 top/compare_ports.py --dir $(TOP_CASE)/removal --modes func --corners slow \
+	    --known top/known_misses.txt,rst_n_removal,1,^FAIL: func slow rst_n hold: timed at the top)

@@ -104,13 +104,25 @@ def change_load(lines):
     raise SystemExit("no set_load")
 
 
+def removal_arc(lines, pin):
+    """Give an input of the timing model a hold arc of clk."""
+    for index, line in enumerate(lines):
+        if line.strip() == f'pin("{pin}") {{':
+            indent = line[:len(line) - len(line.lstrip())] + "  "
+            arc = [f"{indent}timing() {{", f'{indent}  related_pin : "clk";', f"{indent}  timing_type : hold_rising;",
+                   f"{indent}  rise_constraint(scalar) {{", f'{indent}    values("0.1");', f"{indent}  }}",
+                   f"{indent}}}"]
+            return lines[:index + 1] + arc + lines[index + 1:], f"a hold_rising arc of clk added to {pin}"
+    raise SystemExit(f"no pin {pin} in the model")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("fault", choices=["drop-output-delay", "top-metal2", "move-supply", "change-load",
-                                          "obstruct-pin", "move-pin"])
+                                          "obstruct-pin", "move-pin", "removal-arc"])
     parser.add_argument("view", help="good view")
     parser.add_argument("output", help="faulty copy, written outside the repository")
-    parser.add_argument("--pin", default="axi_rresp[1]", help="signal pin of obstruct-pin and move-pin")
+    parser.add_argument("--pin", default="axi_rresp[1]", help="signal pin of obstruct-pin, move-pin and removal-arc")
     parser.add_argument("--gap", type=float, default=0, help="um between the pin and the band of obstruct-pin")
     parser.add_argument("--onto", default="axi_awready", help="pin whose place move-pin takes")
     args = parser.parse_args()
@@ -127,6 +139,8 @@ def main():
         lines, what = obstruct_pin(lines, args.pin, args.gap)
     elif args.fault == "move-pin":
         lines, what = move_pin(lines, args.pin, args.onto)
+    elif args.fault == "removal-arc":
+        lines, what = removal_arc(lines, args.pin)
     else:
         lines, what = move_supply_pin(lines)
     with open(args.output, "w") as handle:

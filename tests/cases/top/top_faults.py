@@ -44,6 +44,15 @@ def garble_report(text):
     raise SystemExit("no port line")
 
 
+def drop_false_path(text, pin):
+    """Remove every false path through one pin from the top's constraints."""
+    lines = text.split("\n")
+    kept = [line for line in lines if not (line.startswith("set_false_path") and f"get_pins {pin}]" in line)]
+    if len(kept) == len(lines):
+        raise SystemExit(f"no false path through {pin}")
+    return "\n".join(kept), f"{len(lines) - len(kept)} false paths through {pin} dropped"
+
+
 def cut_route(text, inst, pin):
     """Drop every route segment but the first of the net at one instance pin."""
     match = re.search(rf"^    - (\S+) [^;]*?\( {re.escape(inst)} {re.escape(pin)} \).*?;\s*$", text, re.M | re.S)
@@ -67,6 +76,8 @@ def main():
     model.add_argument("--pin", required=True)
     model.add_argument("--setup", type=float, required=True)
     commands.add_parser("garble-report")
+    false_path = commands.add_parser("drop-false-path")
+    false_path.add_argument("--pin", required=True)
     route = commands.add_parser("cut-route")
     route.add_argument("--inst", required=True)
     route.add_argument("--pin", required=True)
@@ -80,6 +91,8 @@ def main():
         text, change = optimistic_model(text, args.pin, args.setup)
     elif args.command == "garble-report":
         text, change = garble_report(text)
+    elif args.command == "drop-false-path":
+        text, change = drop_false_path(text, args.pin)
     else:
         text, change = cut_route(text, args.inst, args.pin)
     with open(args.output, "w") as handle:
