@@ -4,6 +4,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/clock_reset.sv",
+    "rtl/mbist_pattern.sv",
     "rtl/sram_bank.sv",
     "rtl/memory_banks.sv",
     "rtl/mbist_ctrl.sv",

@@ -295,8 +295,10 @@ Memories
 Each of the 19 macros sits behind the SRAM wrapper, which ties A_DLY to 1,
 drives A_CLK and A_BIST_CLK from one gated clock, registers every functional
 input (address, data, mask, enables) in flip-flops beside the macro, and
-captures A_DOUT in a register with no logic in between. The MBIST buses are
-shared by all wrappers and registered once in the MBIST controller.
+captures A_DOUT in a register with no logic in between. The BIST-port pins of
+all 19 macros hang on buses registered once in the MBIST controller, and
+each wrapper registers the rest of the MBIST traffic beside its macro (see
+MBIST buses).
 
 =========  =================================  =====  ==================================================
 Bank       Macro                              Words  Contents
@@ -331,6 +333,53 @@ Gram
    order ``(1,0) ... (1,6), (2,0) ... (2,5), ..., (7,0)``, and lies at word
    ``64 + 14 m + e div 2``, bits 0 to 31 for even ``e`` and 32 to 63 for odd
    ``e``. Words 176 to 255 are unused.
+
+MBIST buses
+~~~~~~~~~~~
+
+The MBIST controller sits in band 1, far from most banks. At global route
+its expected-data register, broadcast to the comparators of all 19 wrappers,
+and its port-test bus into the wrappers' functional input registers were the
+worst setup paths in mbist mode. So only the BIST-port pins (A_BIST_EN,
+A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM) stay
+on the controller's shared registers. They need a long hold repair at the
+slow corner, which a shared net gets once at its root instead of once for
+each of 19 copies. Everything else ends in a register in each wrapper:
+
+=====================================  ===============================  ==========================================
+Wrapper register                       Loaded from                      Use
+=====================================  ===============================  ==========================================
+``compare_en``, ``compare_clear``      ``cmp_en``, ``cmp_clear``        Comparator enable, clear of ``mismatch``
+``compare_kind``, ``compare_invert``,  ``cmp_kind``, ``cmp_invert``,    Expected word, expanded in the wrapper,
+``compare_tag``, ``compare_fail``      ``cmp_tag``, ``cmp_fail``        inverted under fail-inject
+``port_men``, ``port_wen``,            ``bist_men`` and not             Functional-port test operation
+``port_ren``, ``port_addr``            ``bist_en``, ``bist_wen``,
+                                       ``bist_ren``, ``bist_addr``
+``port_kind``, ``port_invert``         ``bist_kind``, ``bist_invert``   Write data, expanded from the address
+``port_mask``                          Bit ``16 i`` of ``bist_mask``    One bit per field
+``func_select``                        ``bist_func_sel``                Selects ``port_*`` in front of the
+                                                                        functional input registers
+=====================================  ===============================  ==========================================
+
+The wrapper expands both data words with the controller's own pattern
+function, so the compare bus carries 14 bits instead of 66, and no wrapper
+holds a 64-bit copy. The cycles of one read, counted from the cycle in which
+the controller's bus registers hold it:
+
+=====  ===========================================  ===========================================
+Cycle  BIST-port read (march)                       Functional-port read (port test)
+=====  ===========================================  ===========================================
+0      Bus registers, macro clocked at the end      Bus registers
+1      ``cmp_*``, loaded from ``expect0``           ``port_*`` in the wrapper
+2      ``rdata_q`` and ``compare_*``, compared      Functional input registers, macro clocked
+3                                                   ``cmp_*``, loaded from ``expect2``
+4                                                   ``rdata_q`` and ``compare_*``, compared
+=====  ===========================================  ===========================================
+
+Because a port-test operation passes the wrapper's own registers first, the
+controller drops ``bist_func_sel`` one cycle after the last operation, and
+the flush lasts six cycles, so the last compare lands one cycle before the
+pass flags are taken.
 
 Memory clear
 ~~~~~~~~~~~~
@@ -474,8 +523,8 @@ at once:
 A comparator at each read-data register compares the read word with the
 expected one. The MBIST control register has a fail-inject bit that inverts
 the expected data of every comparator, so that you can see every pass flag
-stay 0. From grant to release the test takes 10,303 clk cycles (4 park
-cycles, 10,240 march cycles, 3 park cycles, 49 port-test steps and 7 cycles
+stay 0. From grant to release the test takes 10,304 clk cycles (4 park
+cycles, 10,240 march cycles, 3 park cycles, 49 port-test steps and 8 cycles
 to flush and finish), followed by the 512-cycle clear. With the TAP accesses
 the whole run is about 10,400 clk cycles, within the 50,000 that the
 requirements allow.

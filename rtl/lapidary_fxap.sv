@@ -102,9 +102,14 @@ module lapidary_fxap #(
     logic [8:0]        bist_addr;
     logic [63:0]       bist_data;
     logic [63:0]       bist_mask;
+    logic [1:0]        bist_kind;
+    logic              bist_invert;
     logic              bist_func_sel;
     logic              cmp_en;
-    logic [63:0]       cmp_data;
+    logic [1:0]        cmp_kind;
+    logic              cmp_invert;
+    logic [7:0]        cmp_tag;
+    logic              cmp_fail;
     logic              cmp_clear;
     logic [18:0]       mismatch;
 
@@ -215,9 +220,14 @@ module lapidary_fxap #(
         .bist_addr     (bist_addr),
         .bist_data     (bist_data),
         .bist_mask     (bist_mask),
+        .bist_kind     (bist_kind),
+        .bist_invert   (bist_invert),
         .bist_func_sel (bist_func_sel),
         .cmp_en        (cmp_en),
-        .cmp_data      (cmp_data),
+        .cmp_kind      (cmp_kind),
+        .cmp_invert    (cmp_invert),
+        .cmp_tag       (cmp_tag),
+        .cmp_fail      (cmp_fail),
         .cmp_clear     (cmp_clear),
         .mismatch      (mismatch)
     );
@@ -241,9 +251,14 @@ module lapidary_fxap #(
         .bist_addr     (bist_addr),
         .bist_data     (bist_data),
         .bist_mask     (bist_mask),
+        .bist_kind     (bist_kind),
+        .bist_invert   (bist_invert),
         .bist_func_sel (bist_func_sel),
         .cmp_en        (cmp_en),
-        .cmp_data      (cmp_data),
+        .cmp_kind      (cmp_kind),
+        .cmp_invert    (cmp_invert),
+        .cmp_tag       (cmp_tag),
+        .cmp_fail      (cmp_fail),
         .cmp_clear     (cmp_clear),
         .mismatch      (mismatch)
     );

@@ -1,6 +1,8 @@
 // Memory self-test controller
 
-module mbist_ctrl (
+module mbist_ctrl
+    import mbist_pattern::*;
+(
     input  logic        clk,
     input  logic        rst_n,
 
@@ -26,9 +28,14 @@ module mbist_ctrl (
     output logic [8:0]  bist_addr,
     output logic [63:0] bist_data,
     output logic [63:0] bist_mask,
+    output logic [1:0]  bist_kind,
+    output logic        bist_invert,
     output logic        bist_func_sel,
     output logic        cmp_en,
-    output logic [63:0] cmp_data,
+    output logic [1:0]  cmp_kind,
+    output logic        cmp_invert,
+    output logic [7:0]  cmp_tag,
+    output logic        cmp_fail,
     output logic        cmp_clear,
     input  logic [18:0] mismatch
 );
@@ -44,12 +51,6 @@ module mbist_ctrl (
         FINISH
     } mbist_state_t;
 
-    // data kinds
-    localparam logic [1:0] KIND_ZERO    = 2'd0;
-    localparam logic [1:0] KIND_CHECKER = 2'd1;
-    localparam logic [1:0] KIND_ADDRESS = 2'd2;
-    localparam logic [1:0] KIND_FIELDS  = 2'd3;
-
     localparam logic [5:0] LAST_STEP = 6'd48;
 
     typedef struct packed {
@@ -59,21 +60,6 @@ module mbist_ctrl (
         logic       invert;
         logic [7:0] tag;
     } expect_t;
-
-    function automatic logic [63:0] pattern(
-        input logic [1:0] kind,
-        input logic       invert,
-        input logic [7:0] tag
-    );
-        logic [63:0] word;
-        case (kind)
-            KIND_ZERO:    word = 64'h0;
-            KIND_CHECKER: word = tag[0] ? 64'hAAAA_AAAA_AAAA_AAAA : 64'h5555_5555_5555_5555;
-            KIND_ADDRESS: word = {4{tag, ~tag}};
-            default:      word = 64'h0000_FFFF_0000_FFFF;
-        endcase
-        return word ^ {64{invert}};
-    endfunction
 
     mbist_state_t state;
 
@@ -389,31 +375,29 @@ module mbist_ctrl (
                     if (park_count == 2'd2) begin
                         step <= 6'd0;
                         if (abort_now) begin
-                            state         <= FLUSH;
-                            flush_count   <= 3'd0;
-                            bist_func_sel <= 1'b0;
+                            state       <= FLUSH;
+                            flush_count <= 3'd0;
                         end else begin
                             state <= PORT_TEST;
                         end
                     end
                 end
 
-                // Hand the functional registers back with the last operation
-                // The wrappers copy the select one cycle late, which still
-                // passes this operation through their mux.
                 PORT_TEST: begin
                     step <= step + 6'd1;
                     if (abort_now || step == LAST_STEP) begin
-                        state         <= FLUSH;
-                        flush_count   <= 3'd0;
-                        bist_func_sel <= 1'b0;
+                        state       <= FLUSH;
+                        flush_count <= 3'd0;
                     end
                 end
 
-                // Let the last compare reach the mismatch flags
+                // Hand the functional registers back, let the last compare land
+                // Drop the select one cycle after the last operation, because
+                // each wrapper registers the operation once more before its mux.
                 FLUSH: begin
-                    flush_count <= flush_count + 3'd1;
-                    if (flush_count == 3'd4) begin
+                    bist_func_sel <= 1'b0;
+                    flush_count   <= flush_count + 3'd1;
+                    if (flush_count == 3'd5) begin
                         state <= FINISH;
                     end
                 end
@@ -437,18 +421,22 @@ module mbist_ctrl (
     // outside a test, so they load without an enable.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bist_men  <= 1'b0;
-            bist_wen  <= 1'b0;
-            bist_ren  <= 1'b0;
-            bist_addr <= '0;
-            bist_data <= '0;
-            bist_mask <= '0;
+            bist_men    <= 1'b0;
+            bist_wen    <= 1'b0;
+            bist_ren    <= 1'b0;
+            bist_addr   <= '0;
+            bist_data   <= '0;
+            bist_mask   <= '0;
+            bist_kind   <= KIND_ZERO;
+            bist_invert <= 1'b0;
         end else begin
-            bist_men  <= issue;
-            bist_wen  <= issue && op_write;
-            bist_ren  <= issue && !op_write;
-            bist_addr <= op_addr;
-            bist_data <= pattern(op_kind, op_invert, op_addr[7:0]);
+            bist_men    <= issue;
+            bist_wen    <= issue && op_write;
+            bist_ren    <= issue && !op_write;
+            bist_addr   <= op_addr;
+            bist_data   <= pattern(op_kind, op_invert, op_addr[7:0]);
+            bist_kind   <= op_kind;
+            bist_invert <= op_invert;
             for (int i = 0; i < 4; i++) begin
                 bist_mask[16*i +: 16] <= {16{op_mask[i]}};
             end
@@ -457,7 +445,9 @@ module mbist_ctrl (
 
     // Delay the expected word to the read-data registers
     // A BIST-port read reaches the read-data register two cycles after the
-    // bus, a functional-port read three, through the wrapper's input register.
+    // bus, a functional-port read four, through the wrapper's bus copy and
+    // input register. The wrappers register the descriptor once more before
+    // the comparator, so it leaves here one cycle ahead of the read word.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             expect0 <= '0;
@@ -474,17 +464,23 @@ module mbist_ctrl (
         end
     end
 
-    assign compare_now = (expect1.valid && !expect1.late) || (expect2.valid && expect2.late);
-    assign expect_sel  = (expect2.valid && expect2.late) ? expect2 : expect1;
+    assign compare_now = (expect0.valid && !expect0.late) || (expect2.valid && expect2.late);
+    assign expect_sel  = (expect2.valid && expect2.late) ? expect2 : expect0;
 
-    // Present the expected word, inverted under fail-inject
+    // Send the expected word as a descriptor
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cmp_en   <= 1'b0;
-            cmp_data <= '0;
+            cmp_en     <= 1'b0;
+            cmp_kind   <= KIND_ZERO;
+            cmp_invert <= 1'b0;
+            cmp_tag    <= '0;
+            cmp_fail   <= 1'b0;
         end else begin
-            cmp_en   <= compare_now;
-            cmp_data <= pattern(expect_sel.kind, expect_sel.invert, expect_sel.tag) ^ {64{fail_sync}};
+            cmp_en     <= compare_now;
+            cmp_kind   <= expect_sel.kind;
+            cmp_invert <= expect_sel.invert;
+            cmp_tag    <= expect_sel.tag;
+            cmp_fail   <= fail_sync;
         end
     end
 

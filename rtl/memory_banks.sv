@@ -22,9 +22,14 @@ module memory_banks (
     input  logic [8:0]        bist_addr,
     input  logic [63:0]       bist_data,
     input  logic [63:0]       bist_mask,
+    input  logic [1:0]        bist_kind,
+    input  logic              bist_invert,
     input  logic              bist_func_sel,
     input  logic              cmp_en,
-    input  logic [63:0]       cmp_data,
+    input  logic [1:0]        cmp_kind,
+    input  logic              cmp_invert,
+    input  logic [7:0]        cmp_tag,
+    input  logic              cmp_fail,
     input  logic              cmp_clear,
     output logic [18:0]       mismatch
 );
@@ -55,9 +60,14 @@ module memory_banks (
             .bist_addr     (bist_addr),
             .bist_data     (bist_data),
             .bist_mask     (bist_mask),
+            .bist_kind     (bist_kind),
+            .bist_invert   (bist_invert),
             .bist_func_sel (bist_func_sel),
             .cmp_en        (cmp_en),
-            .cmp_data      (cmp_data),
+            .cmp_kind      (cmp_kind),
+            .cmp_invert    (cmp_invert),
+            .cmp_tag       (cmp_tag),
+            .cmp_fail      (cmp_fail),
             .cmp_clear     (cmp_clear),
             .mismatch      (mismatch[b])
         );

@@ -1,6 +1,8 @@
 // SRAM bank wrapper
 
-module sram_bank #(
+module sram_bank
+    import mbist_pattern::*;
+#(
     parameter int WORDS = 512,
     parameter int WIDTH = 64
 ) (
@@ -25,9 +27,14 @@ module sram_bank #(
     input  logic [8:0]  bist_addr,
     input  logic [63:0] bist_data,
     input  logic [63:0] bist_mask,
+    input  logic [1:0]  bist_kind,
+    input  logic        bist_invert,
     input  logic        bist_func_sel,
     input  logic        cmp_en,
-    input  logic [63:0] cmp_data,
+    input  logic [1:0]  cmp_kind,
+    input  logic        cmp_invert,
+    input  logic [7:0]  cmp_tag,
+    input  logic        cmp_fail,
     input  logic        cmp_clear,
     output logic        mismatch
 );
@@ -52,6 +59,15 @@ module sram_bank #(
 
     logic                 func_select;
     logic                 beyond_depth;
+    logic                 port_men;
+    logic                 port_wen;
+    logic                 port_ren;
+    logic [8:0]           port_addr;
+    logic [1:0]           port_kind;
+    logic                 port_invert;
+    logic [FIELDS-1:0]    port_mask;
+    logic                 port_beyond;
+    logic [63:0]          port_data;
     logic                 macro_men;
     logic                 macro_bist_men;
     logic [WIDTH-1:0]     macro_bm;
@@ -63,6 +79,13 @@ module sram_bank #(
     logic                 read_pending;
     logic                 read_clk;
     logic [WIDTH-1:0]     rdata_q;
+    logic                 compare_en;
+    logic [1:0]           compare_kind;
+    logic                 compare_invert;
+    logic [7:0]           compare_tag;
+    logic                 compare_fail;
+    logic                 compare_clear;
+    logic [63:0]          compare_word;
     logic                 compare_skip;
 
     // Drop MBIST accesses above the depth of a 256-word macro
@@ -81,17 +104,44 @@ module sram_bank #(
         end
     end
 
-    // Select the MBIST bus in front of the functional registers
+    // Copy the port-test operation beside the macro
+    // The shared bus is too long to pass the mux into the functional registers
+    // in one cycle, so the operation takes one more cycle here. The write data
+    // is expanded from its kind and address.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_men    <= 1'b0;
+            port_wen    <= 1'b0;
+            port_ren    <= 1'b0;
+            port_addr   <= '0;
+            port_kind   <= KIND_ZERO;
+            port_invert <= 1'b0;
+            port_mask   <= '0;
+        end else begin
+            port_men    <= bist_men & ~bist_en;
+            port_wen    <= bist_wen;
+            port_ren    <= bist_ren;
+            port_addr   <= bist_addr;
+            port_kind   <= bist_kind;
+            port_invert <= bist_invert;
+            for (int i = 0; i < FIELDS; i++) begin
+                port_mask[i] <= bist_mask[16*i];
+            end
+        end
+    end
+
+    assign port_beyond = SHALLOW && port_addr[8];
+    assign port_data   = pattern(port_kind, port_invert, port_addr[7:0]);
+
+    // Select the port-test copy in front of the functional registers
     always_comb begin
         if (func_select) begin
-            men_d  = bist_men & ~bist_en & ~beyond_depth;
-            wen_d  = bist_wen;
-            ren_d  = bist_ren;
-            addr_d = bist_addr[ADDR_BITS-1:0];
-            data_d = bist_data[WIDTH-1:0];
-            for (int i = 0; i < FIELDS; i++) begin
-                mask_d[i] = bist_mask[16*i];
-            end
+            men_d  = port_men & ~port_beyond;
+            wen_d  = port_wen;
+            ren_d  = port_ren;
+            addr_d = port_addr[ADDR_BITS-1:0];
+            data_d = port_data[WIDTH-1:0];
+            mask_d = port_mask;
         end else begin
             men_d  = en;
             wen_d  = en & write;
@@ -260,7 +310,7 @@ module sram_bank #(
                     skip_access <= 1'b0;
                     skip_read   <= 1'b0;
                 end else begin
-                    beyond_q    <= func_select & bist_addr[8];
+                    beyond_q    <= func_select & port_addr[8];
                     skip_access <= bist_en ? bist_addr[8] : beyond_q;
                     skip_read   <= skip_access;
                 end
@@ -272,13 +322,37 @@ module sram_bank #(
         end
     endgenerate
 
+    // Register the expected word beside the comparator
+    // The controller sends it one cycle ahead of the read word, so the long
+    // bus ends in these flops and the compare keeps its cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            compare_en     <= 1'b0;
+            compare_kind   <= KIND_ZERO;
+            compare_invert <= 1'b0;
+            compare_tag    <= '0;
+            compare_fail   <= 1'b0;
+            compare_clear  <= 1'b0;
+        end else begin
+            compare_en     <= cmp_en;
+            compare_kind   <= cmp_kind;
+            compare_invert <= cmp_invert;
+            compare_tag    <= cmp_tag;
+            compare_fail   <= cmp_fail;
+            compare_clear  <= cmp_clear;
+        end
+    end
+
+    // Expand the expected word, inverted under fail-inject
+    assign compare_word = pattern(compare_kind, compare_invert, compare_tag) ^ {64{compare_fail}};
+
     // Compare the read word and keep the mismatch
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mismatch <= 1'b0;
-        end else if (cmp_clear) begin
+        end else if (compare_clear) begin
             mismatch <= 1'b0;
-        end else if (cmp_en && !compare_skip && rdata_q != cmp_data[WIDTH-1:0]) begin
+        end else if (compare_en && !compare_skip && rdata_q != compare_word[WIDTH-1:0]) begin
             mismatch <= 1'b1;
         end
     end
