@@ -27,12 +27,12 @@ module lane_array #(
     input  logic                   weight_pair,
     input  logic                   weight_load_new,
 
-    // operand stage
+    // operand stage, the selects one cycle early
     input  logic [1:0]             a_select,
     input  logic                   b_select,
     input  logic                   window_shift,
 
-    // accumulate stage
+    // accumulate stage, the lanes' controls one cycle early
     input  logic                   acc_enable,
     input  logic [2:0]             acc_index,
     input  logic                   acc_clear,
@@ -88,6 +88,7 @@ module lane_array #(
     logic [LANES-1:0]        lane_enable;
 
     logic signed [34:0]      drain_rounded;
+    logic                    drain_step;
     logic [31:0]             pair_low;
     logic [31:0]             pair_high;
 
@@ -155,12 +156,51 @@ module lane_array #(
         end
     end
 
+    // Register the drain control for the drain word
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drain_step <= 1'b0;
+        end else begin
+            drain_step <= drain_shift;
+        end
+    end
+
     // Connect the lanes
     for (genvar l = 0; l < LANES; l++) begin : g_lane
         logic        low_hit;
         logic        high_hit;
         logic [15:0] far_sample;
         logic [47:0] drain_in;
+        logic [1:0]  lane_a_select;
+        logic        lane_b_select;
+        logic        lane_acc_enable;
+        logic [2:0]  lane_acc_index;
+        logic        lane_acc_clear;
+        logic        lane_drain_shift;
+        logic        lane_writeback;
+
+        // Copy the controls into each lane
+        // One register drove the selects of all lanes' multipliers and the
+        // accumulator index of every lane, across the lane array.
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                lane_a_select    <= '0;
+                lane_b_select    <= 1'b0;
+                lane_acc_enable  <= 1'b0;
+                lane_acc_index   <= '0;
+                lane_acc_clear   <= 1'b0;
+                lane_drain_shift <= 1'b0;
+                lane_writeback   <= 1'b0;
+            end else begin
+                lane_a_select    <= a_select;
+                lane_b_select    <= b_select;
+                lane_acc_enable  <= acc_enable;
+                lane_acc_index   <= acc_index;
+                lane_acc_clear   <= acc_clear;
+                lane_drain_shift <= drain_shift;
+                lane_writeback   <= writeback;
+            end
+        end
 
         assign low_hit  = (weight_offset == 6'(l));
         assign high_hit = weight_pair && (6'(weight_offset + 6'd1) == 6'(l));
@@ -184,19 +224,19 @@ module lane_array #(
             .window_far_sample (far_sample),
             .history_sample    (history_chain[l]),
             .broadcast         (broadcast),
-            .a_select          (a_select),
-            .b_select          (b_select),
-            .acc_enable        (acc_enable),
-            .acc_index         (acc_index),
-            .acc_clear         (acc_clear),
-            .drain_shift       (drain_shift),
+            .a_select          (lane_a_select),
+            .b_select          (lane_b_select),
+            .acc_enable        (lane_acc_enable),
+            .acc_index         (lane_acc_index),
+            .acc_clear         (lane_acc_clear),
+            .drain_shift       (lane_drain_shift),
             .drain_in          (drain_in),
             .acc_first         (acc_first[l]),
             .acc_second        (acc_second[l]),
             .weight_load       (weight_load && (low_hit || high_hit)),
             .weight_load_new   (weight_load_new),
             .weight_word       (low_hit ? weight_path_word[31:0] : weight_path_word[63:32]),
-            .writeback         (writeback),
+            .writeback         (lane_writeback),
             .models_valid      (models_valid),
             .weight_new        (weight_new[l]),
             .product           (products[l])
@@ -215,7 +255,7 @@ module lane_array #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             drain_word <= '0;
-        end else if (drain_shift) begin
+        end else if (drain_step) begin
             if (drain_rounded > 35'sd32767) begin
                 drain_word <= 16'h7FFF;
             end else if (drain_rounded < -35'sd32768) begin

@@ -80,6 +80,8 @@ module sequencer #(
     output logic        weight_load_new,
 
     // lane array, operand stage
+    // The selects and the lanes' accumulate controls leave one cycle early,
+    // because the lane array registers a copy of them in every lane.
     output logic [1:0]  a_select,
     output logic        b_select,
     output logic        window_shift,
@@ -1129,8 +1131,9 @@ module sequencer #(
     logic [16:0] weight_request;
     logic [8:0]  history_request;
     logic [21:0] load_stage;
-    logic [3:0]  operand_stage;
-    logic [24:0] acc_stage;
+    logic [2:0]  select_stage;
+    logic [6:0]  lane_acc_stage;
+    logic [17:0] acc_stage;
     logic [13:0] store_request;
 
     control_delay #(.WIDTH(17), .DEPTH(WEIGHT_DELAY)) u_weight_delay (
@@ -1149,12 +1152,20 @@ module sequencer #(
         .clk (clk), .rst_n (rst_n), .in (issue_load), .out (load_stage)
     );
 
-    control_delay #(.WIDTH(4), .DEPTH(OPERAND_DELAY)) u_operand_delay (
-        .clk (clk), .rst_n (rst_n), .in (issue_operand_stage), .out (operand_stage)
+    control_delay #(.WIDTH(3), .DEPTH(OPERAND_DELAY - 1)) u_select_delay (
+        .clk (clk), .rst_n (rst_n), .in (issue_operand_stage[3:1]), .out (select_stage)
     );
 
-    control_delay #(.WIDTH(25), .DEPTH(ACC_DELAY)) u_acc_delay (
-        .clk (clk), .rst_n (rst_n), .in (issue_acc_stage), .out (acc_stage)
+    control_delay #(.WIDTH(1), .DEPTH(OPERAND_DELAY)) u_operand_delay (
+        .clk (clk), .rst_n (rst_n), .in (issue_operand_stage[0]), .out (window_shift)
+    );
+
+    control_delay #(.WIDTH(7), .DEPTH(ACC_DELAY - 1)) u_lane_acc_delay (
+        .clk (clk), .rst_n (rst_n), .in (issue_acc_stage[24:18]), .out (lane_acc_stage)
+    );
+
+    control_delay #(.WIDTH(18), .DEPTH(ACC_DELAY)) u_acc_delay (
+        .clk (clk), .rst_n (rst_n), .in (issue_acc_stage[17:0]), .out (acc_stage)
     );
 
     control_delay #(.WIDTH(14), .DEPTH(STORE_DELAY)) u_store_delay (
@@ -1165,9 +1176,9 @@ module sequencer #(
     assign {history_read, history_addr} = history_request;
     assign {shadow_write, shadow_base, window_transfer, broadcast_load, broadcast_source, history_field,
             history_shift, weight_load, weight_offset, weight_pair, weight_load_new} = load_stage;
-    assign {a_select, b_select, window_shift} = operand_stage;
-    assign {acc_enable, acc_index, acc_clear, drain_shift, writeback, delta_capture, delta_capture_mic,
-            tree_valid, tree_output, tree_speaker, lane_low, lane_high} = acc_stage;
+    assign {a_select, b_select} = select_stage;
+    assign {acc_enable, acc_index, acc_clear, drain_shift, writeback} = lane_acc_stage;
+    assign {delta_capture, delta_capture_mic, tree_valid, tree_output, tree_speaker, lane_low, lane_high} = acc_stage;
     assign {store_write, store_bank, store_addr} = store_request;
     assign store_mask = 4'(1 << slot136[1:0]);
 
