@@ -105,10 +105,10 @@ export PLACE_DENSITY = 0.70
 # worse once wires go round the macros at global route, so placement and the tree repair with
 # margin. Repeaters are sized for the flow's own slew bound: at the library's limit the repair left
 # sg13g2_buf_1 repeaters driving 0.2 pF at 1.2 ns of slew on the MBIST buses.
-export PLACE_SETUP_MARGIN = 0.3
-export CTS_SETUP_MARGIN = 0.2
+export PLACE_SETUP_MARGIN = 0.15
+export CTS_SETUP_MARGIN = 0.15
 export GRT_SETUP_MARGIN = 0.1
-export FLOW_MAX_SLEW = 0.6
+export FLOW_MAX_SLEW = 0.75
 export MAX_WIRE_LENGTH = 800
 
 # Clock tree

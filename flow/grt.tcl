@@ -24,6 +24,15 @@ repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(DESIG
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_pin_swap
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+
+# Repair setup once more on the new routes
+# The first repair's new buffers can leave a net long, and the new routes can take detours. A second
+# pass of the limit repair strung sg13g2_buf_1 on such nets and lost 1.6 ns.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_pin_swap
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 check_placement
 
 # Repair antennas with diodes
