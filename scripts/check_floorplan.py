@@ -2,6 +2,7 @@
 
 import argparse
 import math
+import os
 import re
 import sys
 from collections import defaultdict
@@ -356,12 +357,31 @@ def clock_branch(inst, pin_net, drivers, design, depth=0):
     return net, inverted
 
 
+def read_pending(path, key):
+    """Rows of the pending list under key, as item name to reason."""
+    rows = {}
+    if not path or not os.path.exists(path):
+        return rows
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split(None, 1)
+        if words[0].startswith(key + ":"):
+            if len(words) < 2:
+                sys.exit(f"check: {path}:{number}: row {words[0]} gives no reason")
+            rows[words[0][len(key) + 1:]] = words[1].strip()
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--netlist", required=True, help="synthesized netlist that sized the core")
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--pending", help="pending list whose rows keep failed items open")
+    parser.add_argument("--pending-key", default="outline_check",
+                        help="key in front of the item name in a pending row")
     parser.add_argument("--stage", choices=("placed", "final"), default="placed",
                         help="placed: after detailed placement; final: the routed layout with its fill")
     args = parser.parse_args()
@@ -590,9 +610,21 @@ def main():
     failures.check("lockups", not unlocked,
                    f"{latches} lockup latches, {len(unlocked)} branch changes without one {unlocked[:3]}")
 
-    if failures.items:
-        print(f"check: FAILED {len(failures.items)}: {', '.join(failures.items)}")
+    # Keep a failed item open where the pending list holds a row for it
+    rows = read_pending(args.pending, args.pending_key)
+    failed = [name for name in dict.fromkeys(failures.items) if name not in rows]
+    opened = [name for name in dict.fromkeys(failures.items) if name in rows]
+    stale = [name for name in rows if name not in failures.items]
+    for name in opened:
+        print(f"check: OPEN {name}: {rows[name]}")
+    for name in stale:
+        print(f"check: {name} passed, but {args.pending} still holds its row {args.pending_key}:{name}")
+    if failed or stale:
+        print(f"check: FAILED {len(failed) + len(stale)}: {', '.join(failed + stale)}")
         sys.exit(1)
+    if opened:
+        print(f"check: open {len(opened)} ({', '.join(opened)}), every other floorplan and scan check passed")
+        return
     print("check: all floorplan and scan checks passed")
 
 

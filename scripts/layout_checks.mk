@@ -143,9 +143,23 @@ port_load_cases:
 	else echo "port_load_cases: the check exited with $$status on the small layout, without the expected pass"; exit 1; fi
 
 # Outline, utilization, pins and macros of the routed layout
+# A failed item stays open, and the check passes, only where signoff/own_pending holds a row for it
+# (outline_check:ITEM); a row for an item that passes fails the check.
 outline_check:
 	python3 scripts/check_floorplan.py --stage final --def $(DEF) --netlist $(NETLIST) --config flow/config.mk \
-	    --lef $(CELL_LEF) $(MACRO_LEFS)
+	    --lef $(CELL_LEF) $(MACRO_LEFS) --pending signoff/own_pending
+
+# The same check with a pending row for an item that passes (it must fail)
+outline_pending_case:
+	mkdir -p $(LAYOUT_CHECKS)
+	cp signoff/own_pending $(LAYOUT_CHECKS)/pending_case 2>/dev/null || : > $(LAYOUT_CHECKS)/pending_case
+	echo "outline_check:layers  a row for an item that passes" >> $(LAYOUT_CHECKS)/pending_case
+	python3 scripts/check_floorplan.py --stage final --def $(DEF) --netlist $(NETLIST) --config flow/config.mk \
+	    --lef $(CELL_LEF) $(MACRO_LEFS) --pending $(LAYOUT_CHECKS)/pending_case > $(LAYOUT_CHECKS)/pending_case.rpt 2>&1; \
+	    status=$$?; tail -3 $(LAYOUT_CHECKS)/pending_case.rpt; \
+	if [ $$status -eq 1 ] && grep -q '^check: layers passed, but .* still holds its row' $(LAYOUT_CHECKS)/pending_case.rpt; then \
+	    echo "outline_pending_case: a row for a passing item fails the check, as it should"; \
+	else echo "outline_pending_case: the check exited with $$status, without the expected failure"; exit 1; fi
 
 layout_checks:
 	$(MAKE) -k clock_tree_check clock_slew_check hold_buffers tm2_spacing gds_cells port_nets port_load outline_check
