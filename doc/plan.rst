@@ -337,12 +337,13 @@ Gram
 MBIST buses
 ~~~~~~~~~~~
 
-The MBIST controller sits in band 1, far from most banks. At global route
-its expected-data register, broadcast to the comparators of all 19 wrappers,
-and its port-test bus into the wrappers' functional input registers were the
-worst setup paths in mbist mode. So only the BIST-port pins (A_BIST_EN,
-A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM) stay
-on the controller's shared registers. They need a long hold repair at the
+The MBIST controller is one block of logic, placed far from most of the
+19 banks. At global route its expected-data register, broadcast to the
+comparators of all 19 wrappers, and its port-test bus into the wrappers'
+functional input registers were the worst setup paths in mbist mode. So only
+the BIST-port pins (A_BIST_EN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR,
+A_BIST_DIN, A_BIST_BM, and A_BIST_MEN through the wrapper's gate on
+``bist_men``) stay on the controller's shared registers. They need a long hold repair at the
 slow corner, which a shared net gets once at its root instead of once for
 each of 19 copies. Everything else ends in a register in each wrapper:
 

@@ -484,4 +484,13 @@ module mbist_ctrl
         end
     end
 
+    // Check that every compare has reached the mismatch flags when the pass flags are taken
+    // A compare sent in one cycle is registered in the wrappers in the next and sets a flag
+    // at its end, so none may be under way in the two cycles up to the one that takes them.
+    pass_after_compares : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        (state == FINISH) && !abort_now |-> !cmp_en && !$past(cmp_en) && !compare_now
+            && !expect0.valid && !expect1.valid && !expect2.valid
+    ) else $error("mbist_ctrl: pass flags taken while a compare is under way");
+
 endmodule
