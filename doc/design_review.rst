@@ -11,7 +11,10 @@ Findings R18 to R23 come from a reading of the routed layout and its results,
 R24 and R25 from the stream's cell counts and the first run of the kit's
 DRC deck on the block, and R26 to R28 from a reading of the signed-off
 database and power reports as an integrator would read them, and from a test
-top built on the hand-off views.
+top built on the hand-off views. R29 to R35 come from the worst paths of
+release 1.2's layout read by class at placement and global route, and from
+a reading of the RTL changes that followed against the requirements and the
+plan by a reviewer who had not seen them.
 Some of them changed the design or a check, and the others are answered by a
 measurement that is recorded with its run.
 
@@ -315,3 +318,71 @@ measurement that is recorded with its run.
        for hold in the model, which needs buffers in a new layout.
      - ``make top_views``, its cases and ``make views_faults``
        (``runs/top_views_r10.rst``).
+   * - R29
+     - 22 inputs ran 0.12 to 0.27 pF of wire to their first buffer, because
+       the port buffers were placed beside their loads. The SoC's driver saw
+       that load, and the timing models were up to 70.4 ps optimistic for
+       hold on these pins.
+     - medium
+     - Every signal input drives one buffer and every signal output is
+       driven by one, or by a tie cell of its own, each placed in the free
+       site nearest its pin and fixed before global placement. Pins stay off
+       the edges that macros face.
+     - Own check ``make port_load`` (0.030 pF at most, fails on r9_route,
+       ``runs/port_load_r9.rst``); ``make top_views`` with no known miss.
+   * - R30
+     - Setup stood at -2.148 ns at global route and closed only in the routed
+       repair. Repeaters were sg13g2_buf_1 driving 0.2 pF at 1.2 ns of slew,
+       nets that went round the macros were longer than placement saw, and
+       one detoured net alone cost 2.4 ns.
+     - high
+     - Repeaters meet a 0.6 to 0.75 ns slew bound, placement and the tree
+       repair with margin, and global route repairs setup twice on its own
+       estimate. The flow stops before detailed routing where setup at
+       global route is worse than -0.388 ns.
+     - The global route stage's figures and class report in every run
+       (``runs/layout_r11.rst``).
+   * - R31
+     - The MBIST expected word and the port-test bus were broadcast from
+       single registers in the controller to all 19 wrappers, the worst
+       setup paths at release 1.2's sign-off (+0.036 ns).
+     - medium
+     - The controller sends a short descriptor one cycle earlier and each
+       wrapper registers and expands it, so a compare keeps its cycle; the
+       port-test operation passes a local copy and reaches its macro one
+       cycle later, with a longer flush. The BIST-port pins stay on the
+       shared registers, where hold is repaired once at the root.
+     - Bench runs mbist and tap (10,367 cycles), mutants and ``make
+       mbist_tap_gate`` on the final netlist.
+   * - R32
+     - The locked bench checks only all-pass and all-fail, so a flush one or
+       two cycles short, which drops the last port-test compares, would pass
+       it.
+     - medium
+     - An assertion in the controller requires every compare to have reached
+       the mismatch flags when the pass flags are taken.
+     - Bench run mbist, which fails on a copy of the RTL whose flush ends
+       two cycles early.
+   * - R33
+     - The operand selects and the accumulate controls left one register in
+       the sequencer for the multipliers and accumulators of all eight
+       lanes, the worst routed paths of the next layout (+0.029 ns).
+     - medium
+     - The sequencer sends them one cycle early and every lane registers its
+       own copy.
+     - Bench, all eight runs; equivalence of the final netlist.
+   * - R34
+     - The released setup margin was 0.036 ns, so any later ECO started with
+       none.
+     - medium
+     - The block's configuration holds a goal of 0.155 ns of setup slack in
+       every mode at the slow corner, and the routed repair aims at 0.19 ns.
+     - The sign-off's goals check in the whole run.
+   * - R35
+     - The mend stage edited wires by hand at the turned bank 17, where the
+       first Metal2 track ran 0.16 um outside the pin column and the
+       router's jogs on it ended 0.20 um apart.
+     - low
+     - The floorplan moves the bank 0.39 um so that a Metal2 track runs
+       through its pin column, and the mend stage edits no wire.
+     - The route stage's marker count (``runs/bank17_pins.rst``).
