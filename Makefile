@@ -81,11 +81,11 @@ report: $(call db,dplace)
 	    --congestion $(BUILD)/report/congestion.rpt --placed $(BUILD)/report/placed_map.png \
 	    --congestion-png $(BUILD)/report/congestion_map.png
 
-# Pictures of the routed layout and of the global-route congestion
+# Pictures of the routed layout, the port cells at the top edge, and the global-route congestion
 pictures: $(RELEASE)/lapidary_fxap.odb
 	mkdir -p $(BUILD)/pictures
 	STAGE_DIR=$(BUILD)/pictures PICTURE_WIDTH=900 PICTURE_DEF=$(RELEASE)/lapidary_fxap.def PICTURE_NAME=routed \
-	    PICTURE_ZOOM="3200 1760 3329.28 1820 constant_outputs" \
+	    PICTURE_ZOOM="1150 1950 1370 2079 port_cells" \
 	    $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/pictures/picture.log 2>&1 || (tail -20 $(BUILD)/pictures/picture.log; exit 1)
 	python3 flow/layout_map.py --def $(RELEASE)/lapidary_fxap.def --lef $(CELL_LEF) $(MACRO_LEFS) \
 	    --congestion $(BUILD)/grt/congestion.rpt --placed $(BUILD)/pictures/routed_map.png \
