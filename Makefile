@@ -107,7 +107,7 @@ readings: $(RELEASE)/lapidary_fxap.odb
 
 check: $(call db,dplace)
 	python3 scripts/check_floorplan.py --def $(BUILD)/dplace/lapidary_fxap.def --netlist $(NETLIST) \
-	    --config flow/config.mk --lef $(CELL_LEF) $(MACRO_LEFS)
+	    --config flow/config.mk --lef $(CELL_LEF) $(MACRO_LEFS) --pending signoff/own_pending --pending-key check
 
 early: $(call db,dplace)
 	$(SIGNOFF) run signoff/lapidary_fxap.toml -j $(SIGNOFF_CORES) --early $(BUILD)/dplace/lapidary_fxap.def --out $(BUILD)/signoff_early
