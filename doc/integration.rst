@@ -27,9 +27,9 @@ is drawn on TopMetal2. The block routes signals up to Metal5.
 Pins
 ----
 
-The 224 signal pins lie on the die edge as placed in the layout. The
-counts below were taken from the LEF abstract of release 1.2
-(``views/lapidary_fxap.lef``, layout ``r10_tie_eco``).
+The 224 signal pins lie on the die edge as placed in the layout, only where
+no macro faces the edge. The counts below were taken from the LEF abstract
+of release 2.0 (``views/lapidary_fxap.lef``, layout ``r11_route``).
 
 =======  =========  ====  ================================================================
 Edge     Layer      Pins  Ports
@@ -42,11 +42,14 @@ Bars     TopMetal1  12    6 VDD and 6 VSS squares of 14 um
 =======  =========  ====  ================================================================
 
 Sixteen inputs are read by no cell: axi_araddr[1:0], axi_awaddr[1:0],
-axi_wstrb[3:0] and sample_data[31:24]. antinoise_data[31:18] are constant
-zero. Each is driven by a tie cell of its own (sg13g2_tielo), placed near
-the core's east end within 89 um of its pin, so no two pins of the block
-share a net. The abstract gives each of these pins the tie's diffusion
-area and no gate area.
+axi_wstrb[3:0] and sample_data[31:24]. Every other input drives one
+sg13g2_buf_4, and every output is driven by one, placed in the core row
+nearest its pin, at most 74.4 um away, so every signal pin's net is short
+(0.012 pF at most at the slow corner's extraction of the flow).
+antinoise_data[31:18] are constant zero, each driven by a tie cell of its
+own (sg13g2_tielo) placed the same way, so no two pins of the block share a
+net. The abstract gives each of these pins the tie's diffusion area and no
+gate area.
 
 Supply
 ------
@@ -304,21 +307,23 @@ violation. The top is then timed in all four modes at the three corners,
 once with the timing models and once flat with the final netlist and its
 extraction, with the exceptions of the sections Clocks and Resets only.
 
-In the layout of the t1 trial every signal input of the block drives one
+In the layout of release 2.0 every signal input of the block drives one
 sg13g2_buf_4 in the core row nearest its pin, and every signal output is
 driven by one or by its own tie cell, so every port net is short. On that
-layout (run ``t1 trial``) the model's slack at each port lies within
-9.1 ps below and 3.1 ps above the flat slack. The bounds in ps, with the
-model's optimism positive, are:
+layout (run ``signoff_r11``, ``make top_views``) the model is at most
+4.4 ps optimistic at any port against flat timing, and at most 10.2 ps
+pessimistic. The worst of each, with the model's optimism positive:
 
-======  ============  ============  ==============  ==============
-Corner  func, mbist   func, mbist   shift, capture  shift, capture
-        setup         hold          setup           hold
-======  ============  ============  ==============  ==============
-slow    -6.8 to +3.1  -3.5 to +2.5  -9.1 to +3.1    -3.5 to +2.5
-typ     -5.0 to +2.7  -3.0 to +1.9  -5.4 to +2.7    -3.0 to +1.9
-fast    -2.9 to +2.0  -2.3 to +1.8  -2.9 to +2.0    -2.3 to +1.8
-======  ============  ============  ==============  ==============
+==============  ======  ============================  =================================
+Modes           Corner  Worst optimism                Worst pessimism
+==============  ======  ============================  =================================
+func, mbist     slow    +2.9 ps, tap_trst_n setup     9.8 ps, axi_arready setup
+func, mbist     typ     +2.8 ps, tap_tdi setup        10.1 ps, axi_arready setup
+func, mbist     fast    +4.4 ps, sample_ready setup   3.4 ps, antinoise_valid setup
+shift, capture  slow    +2.9 ps, tap_trst_n setup     9.9 ps, scan_out[15] setup
+shift, capture  typ     +2.8 ps, tap_tdi setup        10.2 ps, scan_out[15] setup
+shift, capture  fast    +2.4 ps, tap_tdi setup        3.3 ps, antinoise_valid setup
+==============  ======  ============================  =================================
 
 The comparison fails at more than 10 ps of optimism unless the port is
 listed with its cause in ``top/known_misses.txt``, which lists none on
@@ -329,33 +334,37 @@ repair, and it is not streamed or checked with the kit's decks.
 Results
 -------
 
-The figures of the released layout, ``r10_tie_eco``, come from the whole
-sign-off run ``signoff_r10`` and the own checks that followed it
-(``runs/signoff_r10.rst``).
+The figures of the released layout, ``r11_route``, come from the whole
+sign-off run ``signoff_r11`` and the own checks that followed it
+(``runs/signoff_r11.rst``).
 
 =================================================  =====================================  ==========  ============
 Figure                                             Value                                  Limit       Run
 =================================================  =====================================  ==========  ============
-Setup / hold slack, four modes, three corners      +0.036 / +0.048 ns                     0           slack
-Clock insertion / skew, slow                       2.827 / 0.481 ns                       3.0 / 0.6   own
-Clock insertion / skew, typical                    1.862 / 0.335 ns                       3.0 / 0.6   own
-Clock insertion / skew, fast                       1.301 / 0.246 ns                       3.0 / 0.6   own
-Clock insertion / skew, capture, slow              2.827 / 0.317 ns                       3.0 / 0.6   own
-Worst clock slew, slow                             0.278 ns                               none set    own
-Worst clock-pin slew, typical                      55.6 ps                                150 ps      clocks
-Mean clk arrival at the port registers, slow /     2.515 / 1.134 ns                       \-          clocks
+Setup / hold slack, four modes, three corners      +0.290 / +0.039 ns                     0           slack
+Clock insertion / skew, slow                       2.842 / 0.792 ns, skew over the limit  3.0 / 0.6   own
+Clock insertion / skew, typical                    1.909 / 0.565 ns                       3.0 / 0.6   own
+Clock insertion / skew, fast                       1.357 / 0.421 ns                       3.0 / 0.6   own
+Clock insertion / skew, capture, slow              2.842 / 0.597 ns                       3.0 / 0.6   own
+Worst clock slew, slow                             0.426 ns                               none set    own
+Worst clock-pin slew, typical                      63.5 ps                                150 ps      clocks
+Mean clk arrival at the port registers, slow /     2.330 / 1.048 ns                       \-          clocks
 fast
-Port skew at the slow corner, clk / axi_clk / tck  0.066 / 0.059 / 0.008 ns               0.5 / 0.5   clocks
+Port skew at the slow corner, clk / axi_clk / tck  0.155 / 0.035 / 0.006 ns               0.5 / 0.5   clocks
                                                                                           / 1.5
-Scan chain lengths                                 1,072 flops (chains 5, 10 and 15),     \-          own
-                                                   1,071 (the other 13), 17,139 in all
+Scan chain lengths                                 1,111 flops (chains 0, 4, 8 and 12),   \-          own
+                                                   1,112 (the other 12), 17,788 in all
 Lockup latches                                     20: 3 in chain 0, 4 in 14, 13 in 15    \-          own
 MBIST through the TAP, START to DONE, clean /      10,348 / 10,355 clk cycles             50,000      own
 FAIL_INJECT
-Update-phase power, typical                        135.8 mW, 7.378 mW of it in the SRAMs  \-          power
+Update-phase power, typical                        139.8 mW, 7.378 mW of it in the SRAMs  \-          power
                                                    (estimate)
-Static IR drop, VDD / VSS                          0.657% / 1.104%                        1.6%        ir
+Static IR drop, VDD / VSS                          0.680% / 1.166%                        1.6%        ir
 =================================================  =====================================  ==========  ============
+
+The macros' clock pins arrive from 2.050 ns at the slow corner, 0.2 to
+0.3 ns before the earliest register, which makes the skew. The sign-off's
+setup and hold slack include the macros' paths with these arrivals.
 
 The clock insertion and skew come from the project's clock check on the
 sign-off's extraction, and the slew, arrival and port skew from the
@@ -369,9 +378,11 @@ the 512x64, 0.600 mW for the 256x48 and 0.046 mW for the 256x64 macro
 Open items
 ----------
 
-* The clock tree is the tree builder's own. Its insertion, 2.827 ns at the
-  slow corner, follows the placement: it was 2.737 ns on the layout of
-  release 1.0 and 2.937 ns on the layout before the AXI change. A hand-built trunk with an H-tree came out later than the
+* The clock tree is the tree builder's own. Its insertion, 2.842 ns at the
+  slow corner, follows the placement: it was 2.827 ns on the layout of
+  release 1.2 and 2.937 ns on the layout before the AXI change. Its skew at
+  the slow corner, 0.792 ns with the macros' clock pins, is over the plan's
+  0.6 ns. A hand-built trunk with an H-tree came out later than the
   builder's tree (run record Clock tree r5).
 * The timing models leave out exceptions with ``-through`` or ``-to``, so
   the bounds on the crossings between tck and clk are missing from them and

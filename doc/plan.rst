@@ -604,7 +604,10 @@ placement repair, the clock tree and the hold buffers make the routed cells
 ``2.716 + 1.672 x 1.36 / 0.62`` = 6.38 mm2, 3195.84 um by 1995.84 um on the
 row and site grid, and the die adds a margin of 41.58 um at the north and
 south edges (the TopMetal1 bars) and 66.72 um at the sides, 3329.28 um by
-2079.00 um.
+2079.00 um. The outline stays as frozen. The MBIST and lane registers of
+release 2.0 add 3% to the synthesized cells (1.730 mm2), and with the
+repair margins that meet setup before routing the routed cells take 65.3%
+of the area beside the macros.
 
 A 512x64 macro is 784.48 um wide and 191.34 um high, with its signal pins on
 Metal2 along one long edge and obstructions on Metal1 to Metal4. Three macros

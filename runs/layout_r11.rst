@@ -40,7 +40,8 @@ What changed
 * Ports: every signal input drives one sg13g2_buf_4 and every signal output
   is driven by one, or by a tie cell of its own, placed in the free site
   nearest its pin and fixed before global placement. Pins stay off the
-  edges that macros face, so no cell is more than 77.4 um from its pin.
+  edges that macros face, so no cell is more than 74.4 um from its pin
+  (77.4 um in t1).
 * Repeaters are sized for a flow bound on slew (``FLOW_MAX_SLEW``), and long
   wires get a repeater every 800 um.
 * Placement and the clock tree repair setup with margin, and global route
@@ -77,7 +78,7 @@ t2     MBIST            0.3 / 0.2, 0.6    -0.003      +0.029       +0.110 /     
 t3     MBIST            0 / 0.1, 0.6      -0.561      stopped      \-            \-              \-
 t4     MBIST            0.15 / 0.15,      +0.122      +0.200       +0.218 /      65.7%           1.496%
                         0.75                                       +0.040
-t5     MBIST, lanes     0.15 / 0.15,      +0.003      +0.199      +0.290 /      65.3%           1.455%
+t5     MBIST, lanes     0.15 / 0.15,      +0.003      +0.199       +0.290 /      65.3%           1.455%
                         0.75                                       +0.039
 =====  ===============  ================  ==========  ===========  ============  ==============  ===========
 
@@ -115,6 +116,26 @@ byte. Every signal port's net is at most 0.012 pF (antinoise_data[27]) in the
 flow's slow reading, the route left 0 markers and 0 antenna violations, and
 the mend stage routed nothing again and edited no wire. The whole sign-off
 of this layout is ``runs/signoff_r11.rst``.
+
+Clock skew
+----------
+
+The whole run found the clock skew at the slow corner 0.792 ns in func,
+mbist and shift, against the limit of 0.6 ns (``runs/signoff_r11.rst``).
+The registers' clock pins arrive from 2.245 to 2.842 ns, the macros' from
+2.050 to 2.314 ns. The tree builder balances each macro's clock gate, not
+the two macro pins behind it. Trial ``t6`` took ``r11_route`` to its
+placement and added clock buffers in front of each macro whose clock came
+before the registers' lowest 5% (38 sg13g2_buf_4, two a macro); at the
+tree the macros then reached their clock from 2.319 ns. Global route stood
+at -0.103 ns and hold at -0.576 ns before repair, and the ECO stage for
+scan stopped: its repair left one router marker, and with no antenna
+violation no routing of its own had written a marker report, which the
+stage requires. The trial was not carried further, the change of
+``flow/cts.tcl`` was not committed, and the skew stays open.
+
+Run times
+---------
 
 In the fresh clone ``make final`` took 618 s at 6 threads: synthesis 14 s,
 the stages up to the clock tree 37 s, the clock tree 84 s, global route

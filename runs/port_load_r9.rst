@@ -1,5 +1,5 @@
 Port net load of r9_route
-========================
+=========================
 
 The next layout places a buffer beside every signal input pin and drives
 every signal output from a buffer or tie cell beside its pin, so that each

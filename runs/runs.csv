@@ -27,3 +27,13 @@ top_views_r10,2026-12-26,d6caa8f,top_views,8,,,,,,,0,build/top; views of r10_tie
 signoff_r10,2026-12-26,016458f,signoff,8,132516,2263740,0.036,0.000,0.048,0,0,fresh clone (layout built at 08e7ee3 and pulled); whole make signoff on signoff/lapidary_fxap_eco.toml: SIGNOFF PASS (31 passed; levels faults record N/A; frozen passed) in 38 min then every own check passed (44 min 21 s in all); power 135.8 mW with 7.378 mW of SRAM access estimate; IR 0.657% / 1.104%; runs/signoff_r10.rst
 release_r10,2026-12-26,016458f,signoff,8,132516,2263740,0.036,0.000,0.048,0,0,fresh clone; signoff --release whole on signoff/lapidary_fxap_eco.toml: SIGNOFF PASS (32 passed; levels faults N/A) in 40 min 44 s; record 25 of 25 within tolerance; runs/signoff_r10.rst
 base_r9,2026-12-26,016458f,signoff,8,132502,2263638,,,,,,build/flow; signoff/lapidary_fxap.toml on r9_route with the SRAM access power: --only lock rebuilt power ir passed; 135.8 mW; IR 0.657% / 1.104%; runs/signoff_r10.rst
+port_load_r9,2026-12-26,1057df4,check,8,,,,,,,,build/flow final DEF and the sign-off's slow SPEF of r9_route: make port_load fails as it should: 73 of 206 signal ports above 0.030 pF; worst axi_rdata[26] 0.273 pF and scan_in[8] 0.266 pF; runs/port_load_r9.rst
+t1,2026-12-26,d67757f,final,8,,2368000,0.099,0.000,0.045,,0,trial; built from the working tree before 45dacd9 (routed repair margin 0.03 ns); released RTL; port cells at the pins; margins 0.3/0.2 ns and slew bound 0.6 ns; grt -0.217 ns; routed repair margin 0.03 ns; sign-off slack +0.097/+0.037 ns; runs/layout_r11.rst
+t1b,2026-12-26,41b1d7e,final,8,,2342245,0.202,0.000,0.050,,0,trial; as t1 with bank 17 on its track and routed margin 0.19 ns; grt +0.189 ns; sign-off slack +0.298/+0.043 ns; utilization 64.0%; runs/layout_r11.rst
+t2,2026-12-26,5b851f0,final,8,,,0.029,0.000,0.046,,0,trial; MBIST RTL; margins 0.3/0.2 ns and slew 0.6 ns; grt -0.003 ns; sign-off slack +0.110/+0.038 ns; runs/layout_r11.rst
+t3,2026-12-26,5b851f0,grt,8,,,-0.561,-22.182,-0.128,,,trial; MBIST RTL; margins 0/0.1 ns given on make's command line; stopped at the global-route floor; runs/layout_r11.rst
+t4,2026-12-26,5b851f0,final,8,,2407504,0.200,0.000,0.041,,0,trial; MBIST RTL; margins 0.15/0.15 ns and slew 0.75 ns on make's command line; grt +0.122 ns; sign-off slack +0.218/+0.040 ns; utilization 65.7%; runs/layout_r11.rst
+t5,2026-12-26,5b851f0,final,8,,2391200,0.199,0.000,0.042,,0,trial; 5b851f0 with the lane RTL and the second setup repair at grt of ecdcd14 and 1d7e17a applied, margins 0.15/0.15 ns and slew 0.75 ns on make's command line; MBIST and lane RTL; second setup repair at grt (+0.003 ns; -0.466 ns without); sign-off slack +0.290/+0.039 ns; utilization 65.3%; runs/layout_r11.rst
+r11_route,2026-12-26,ffb2d68,final,8,142104,2391200,0.199,0.000,0.042,0,0,fresh clone; make final 618 s at 6 threads; equals t5 byte for byte; grt +0.003 ns in func and mbist; port nets at most 0.012 pF; 0 markers; hold buffers 1.455%; utilization 65.3% (open); runs/layout_r11.rst
+signoff_r11,2026-12-26,836634a,signoff,8,142104,2391200,0.290,0.000,0.039,0,0,fresh clone; whole make signoff on signoff/lapidary_fxap.toml: SIGNOFF PASS (30 passed; frozen levels faults record N/A) in 40 min; setup goal 0.155 ns met; own checks: clock_tree_check fails (skew 0.792 ns at slow) and check fails on utilization (since open); the rest pass; exit 2 after 48 min 21 s; runs/signoff_r11.rst
+t6,2026-12-26,836634a,eco_shift,8,,,,,,,1,trial; 836634a with an uncommitted change of flow/cts.tcl; r11 to dplace with clock buffers in front of the macros at the tree (38 buffers; macro clocks from 2.319 ns at the tree); grt -0.103 ns; the routed ECO stage for scan stopped with 1 marker and no marker report; runs/layout_r11.rst
