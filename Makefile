@@ -152,7 +152,9 @@ CI_JOBS := 4
 CI_FUNCTION := lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage
 CI_CHECKS := check outline_check outline_pending_case hold_buffers tm2_spacing gds_cells gds_cells_cases port_nets port_nets_case \
              port_load port_load_cases layout_check_cases equiv equiv_bad scan_shift reset_xcheck mbist_tap_gate \
-             gate_faults sram_power sram_power_cases built_views views_faults top_views top_views_cases
+             gate_faults sram_power sram_power_cases built_views
+# These read the built views, which make only finds once they exist
+CI_VIEW_CHECKS := views_faults top_views top_views_cases
 ci_time = start=$$(date +%s); $(1) || status=1; echo "ci: $(2) took $$(( $$(date +%s) - start )) s"
 
 .PHONY: ci_function
@@ -163,6 +165,7 @@ ci:
 	$(call ci_time,$(MAKE) -k -j 3 --output-sync=target ci_function final early \
 	    SYNTH_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS),function checks beside the layout and early check); \
 	$(call ci_time,$(MAKE) -k -j $(CI_JOBS) --output-sync=target $(CI_CHECKS) PNR_THREADS=$(CI_THREADS),checks of the routed layout); \
+	$(call ci_time,$(MAKE) -k -j $(CI_JOBS) --output-sync=target $(CI_VIEW_CHECKS) PNR_THREADS=$(CI_THREADS),checks of the views); \
 	exit $$status
 
 ci_function:
