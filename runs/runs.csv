@@ -37,3 +37,4 @@ t5,2026-12-26,5b851f0,final,8,,2391200,0.199,0.000,0.042,,0,trial; 5b851f0 with 
 r11_route,2026-12-26,ffb2d68,final,8,142104,2391200,0.199,0.000,0.042,0,0,fresh clone; make final 618 s at 6 threads; equals t5 byte for byte; grt +0.003 ns in func and mbist; port nets at most 0.012 pF; 0 markers; hold buffers 1.455%; utilization 65.3% (open); runs/layout_r11.rst
 signoff_r11,2026-12-26,836634a,signoff,8,142104,2391200,0.290,0.000,0.039,0,0,fresh clone; whole make signoff on signoff/lapidary_fxap.toml: SIGNOFF PASS (30 passed; frozen levels faults record N/A) in 40 min; setup goal 0.155 ns met; own checks: clock_tree_check fails (skew 0.792 ns at slow) and check fails on utilization (since open); the rest pass; exit 2 after 48 min 21 s; runs/signoff_r11.rst
 t6,2026-12-26,836634a,eco_shift,8,,,,,,,1,trial; 836634a with an uncommitted change of flow/cts.tcl; r11 to dplace with clock buffers in front of the macros at the tree (38 buffers; macro clocks from 2.319 ns at the tree); grt -0.103 ns; the routed ECO stage for scan stopped with 1 marker and no marker report; runs/layout_r11.rst
+release_r11,2026-12-26,836634a,signoff,8,142104,2391200,0.290,0.000,0.039,0,0,fresh clone; signoff --release whole on signoff/lapidary_fxap.toml beside a CI run: SIGNOFF PASS (31 passed; frozen levels faults N/A) in 56 min; record 25 of 25 within tolerance; runs/signoff_r11.rst

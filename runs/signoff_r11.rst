@@ -91,3 +91,16 @@ placement; the clone predates its row in ``signoff/own_pending``, which
 keeps it open from commit 8b75e38 on. The clock skew is the tree
 builder's: it balances each macro's clock gate but not the macro pins
 behind it, and those came out 0.2 to 0.3 ns before the earliest register.
+
+Release check
+-------------
+
+Run ``release_r11``: ``signoff run signoff/lapidary_fxap.toml --release -j 8``
+in the same clone on the same files, started at 09:57:01 beside a
+clean-clone CI run, ended at 10:53:03 (3,362 s) with::
+
+    SIGNOFF PASS lapidary_fxap: 31 passed; not applicable: frozen, levels, faults
+
+Its record check found each of the 25 figures of ``runs/signoff.csv``
+within its tolerance. The release check runs the sign-off's own checks
+only; the project's own checks are those of the whole run above.
