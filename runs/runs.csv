@@ -38,3 +38,5 @@ r11_route,2026-12-26,ffb2d68,final,8,142104,2391200,0.199,0.000,0.042,0,0,fresh 
 signoff_r11,2026-12-26,836634a,signoff,8,142104,2391200,0.290,0.000,0.039,0,0,fresh clone; whole make signoff on signoff/lapidary_fxap.toml: SIGNOFF PASS (30 passed; frozen levels faults record N/A) in 40 min; setup goal 0.155 ns met; own checks: clock_tree_check fails (skew 0.792 ns at slow) and check fails on utilization (since open); the rest pass; exit 2 after 48 min 21 s; runs/signoff_r11.rst
 t6,2026-12-26,836634a,eco_shift,8,,,,,,,1,trial; 836634a with an uncommitted change of flow/cts.tcl; r11 to dplace with clock buffers in front of the macros at the tree (38 buffers; macro clocks from 2.319 ns at the tree); grt -0.103 ns; the routed ECO stage for scan stopped with 1 marker and no marker report; runs/layout_r11.rst
 release_r11,2026-12-26,836634a,signoff,8,142104,2391200,0.290,0.000,0.039,0,0,fresh clone; signoff --release whole on signoff/lapidary_fxap.toml beside a CI run: SIGNOFF PASS (31 passed; frozen levels faults N/A) in 56 min; record 25 of 25 within tolerance; runs/signoff_r11.rst
+ci_r11,2026-12-26,2e24f6d,ci,8,142104,2391200,0.199,0.000,0.042,0,0,clean clone with an empty HOME; .ci/run passed in 1333 s (22 min 13 s): model tests 24 s; function checks beside synthesis layout and early check 979 s; checks of the routed layout 256 s; views 72 s; final DEF equals r11_route's
+ci_r11_first,2026-12-26,8b75e38,ci,8,142104,2391200,0.199,0.000,0.042,0,0,clean clone with an empty HOME; .ci/run failed after 1498 s: the test top found no rule for the views in the same make run as built_views; every other step passed; fixed in 2e24f6d
