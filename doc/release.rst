@@ -131,8 +131,9 @@ Open items
 * The clock skew at the slow corner is 0.792 ns in func, mbist and shift,
   against the plan's 0.6 ns: the macros' clock pins arrive 0.2 to 0.3 ns
   before the earliest register, since the tree builder balances each
-  macro's clock gate but not the pins behind it. A trial with clock
-  buffers in front of the macros did not reach the end of the flow
+  macro's clock gate but not the pins behind it. Trials with clock buffers
+  in front of the macros reached 0.56 ns, with a router marker left and
+  either the hold buffers over 2% or the setup under the goal
   (``runs/layout_r11.rst``).
 * The routed cells take 65.3% of the area beside the macros, against the
   plan's 62% and the own check's tolerance of 1%. The MBIST and lane

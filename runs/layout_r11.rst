@@ -131,8 +131,29 @@ tree the macros then reached their clock from 2.319 ns. Global route stood
 at -0.103 ns and hold at -0.576 ns before repair, and the ECO stage for
 scan stopped: its repair left one router marker, and with no antenna
 violation no routing of its own had written a marker report, which the
-stage requires. The trial was not carried further, the change of
-``flow/cts.tcl`` was not committed, and the skew stays open.
+stage requires.
+
+Two more trials carried the same change to the end, with the ECO stage
+routing once more to write its report where markers remain, from
+``r11_route``'s placement. Their figures are the flow's readings, the skew
+from ``make clock_tree_check`` on the final stage's slow SPEF:
+
+======  =================  =========  ========  ===========  ============  =======
+Trial   Buffers a macro    Setup at   Routed    Skew, slow   Hold buffers  Router
+        (at most)          global     setup                                markers
+                           route
+======  =================  =========  ========  ===========  ============  =======
+t6b     3 (38 in all)      -0.103     +0.209    0.559 ns     2.046%        1
+t6c     1 (19 in all)      -0.336     +0.092    0.560 ns     1.729%        1
+======  =================  =========  ========  ===========  ============  =======
+
+Both bring the skew under 0.6 ns. The later macro clock asks for more hold
+delay in front of every SRAM input, which takes t6b over the hold-buffer
+limit of 2%, and both left one router marker that the mend stage did not
+clear. t6c keeps the hold buffers under the limit, but its routed setup is
+below the block's goal of 0.155 ns in the flow's reading. Neither was run
+through the sign-off, the changes of ``flow/cts.tcl`` and ``flow/eco.tcl``
+were not committed, and the skew of the release stays open.
 
 Run times
 ---------

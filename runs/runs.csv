@@ -40,3 +40,5 @@ t6,2026-12-26,836634a,eco_shift,8,,,,,,,1,trial; 836634a with an uncommitted cha
 release_r11,2026-12-26,836634a,signoff,8,142104,2391200,0.290,0.000,0.039,0,0,fresh clone; signoff --release whole on signoff/lapidary_fxap.toml beside a CI run: SIGNOFF PASS (31 passed; frozen levels faults N/A) in 56 min; record 25 of 25 within tolerance; runs/signoff_r11.rst
 ci_r11,2026-12-26,2e24f6d,ci,8,142104,2391200,0.199,0.000,0.042,0,0,clean clone with an empty HOME; .ci/run passed in 1333 s (22 min 13 s): model tests 24 s; function checks beside synthesis layout and early check 979 s; checks of the routed layout 256 s; views 72 s; final DEF equals r11_route's
 ci_r11_first,2026-12-26,8b75e38,ci,8,142104,2391200,0.199,0.000,0.042,0,0,clean clone with an empty HOME; .ci/run failed after 1498 s: the test top found no rule for the views in the same make run as built_views; every other step passed; fixed in 2e24f6d
+t6b,2026-12-26,753dee5,final,8,,,0.209,0.000,0.041,,1,trial; 753dee5 with uncommitted changes of flow/cts.tcl (up to 3 clock buffers in front of each macro; 38 in all) and flow/eco.tcl (route once more for a marker report); from r11_route's placement; grt -0.103 ns; skew 0.559 ns at slow (flow's SPEF); hold buffers 2.046%; 1 router marker; runs/layout_r11.rst
+t6c,2026-12-26,753dee5,final,8,,,0.092,0.000,0.042,,1,trial; as t6b with 1 clock buffer a macro (19 in all); grt -0.336 ns; skew 0.560 ns at slow (flow's SPEF); hold buffers 1.729%; 1 router marker; runs/layout_r11.rst
