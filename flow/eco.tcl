@@ -26,12 +26,16 @@ puts "eco: $violations antenna violations left"
 run_hook eco_after
 
 # Leave the mend stage a marker report, also when no routing here wrote one
+# Where markers remain without a report, the router runs once more on the routed nets to write it.
 set marker_report $::env(STAGE_DIR)/route_drc.rpt
 if {![file exists $marker_report]} {
     if {$::markers > 0} {
-        error "eco: $::markers markers left, but no marker report"
+        lassign [split $::env(SIGNAL_LAYERS) -] bottom top
+        detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+            -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $marker_report
+    } else {
+        close [open $marker_report w]
     }
-    close [open $marker_report w]
 }
 report_readings eco
 
