@@ -105,9 +105,16 @@ readings: $(RELEASE)/lapidary_fxap.odb
 	    done; \
 	done
 
+# Open items of the own checks: rows of signoff/pending whose key, the check's target, has no colon
+# A check that names its items reads them itself; $(call pending_check,NAME) -- COMMAND runs any other
+# under its row, and $(call pending_check,NAME) --status N judges one that a recipe has run
+# (scripts/pending.py).
+PENDING ?= signoff/pending
+pending_check = python3 scripts/pending.py --pending $(PENDING) --check $(1)
+
 check: $(call db,dplace)
 	python3 scripts/check_floorplan.py --def $(BUILD)/dplace/lapidary_fxap.def --netlist $(NETLIST) \
-	    --config flow/config.mk --lef $(CELL_LEF) $(MACRO_LEFS) --pending signoff/own_pending --pending-key check
+	    --config flow/config.mk --lef $(CELL_LEF) $(MACRO_LEFS) --pending $(PENDING) --pending-key $@
 
 early: $(call db,dplace)
 	$(SIGNOFF) run signoff/lapidary_fxap.toml -j $(SIGNOFF_CORES) --early $(BUILD)/dplace/lapidary_fxap.def --out $(BUILD)/signoff_early
@@ -124,7 +131,8 @@ include top/top.mk
 
 # Whole sign-off of the released layout and its views, then the project's own checks
 # The views are built first and not copied, so the rebuilt check judges the committed views against
-# this layout. Every check runs, and the target fails at the end if any of them failed.
+# this layout. Every check runs, and the target fails at the end if any of them failed. An own check
+# passes with a failure that its row in signoff/pending holds open.
 # The constraints set no clock-path slew limit, so the slew check only reports.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_CONFIG ?= signoff/lapidary_fxap.toml
@@ -150,9 +158,9 @@ signoff: $(RELEASE)/lapidary_fxap.odb built_views
 CI_THREADS := 6
 CI_JOBS := 4
 CI_FUNCTION := lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage
-CI_CHECKS := check outline_check outline_pending_case hold_buffers tm2_spacing gds_cells gds_cells_cases port_nets port_nets_case \
-             port_load port_load_cases layout_check_cases equiv equiv_bad scan_shift reset_xcheck mbist_tap_gate \
-             gate_faults sram_power sram_power_cases built_views
+CI_CHECKS := check outline_check outline_pending_case pending_cases hold_buffers tm2_spacing gds_cells gds_cells_cases \
+             port_nets port_nets_case port_load port_load_cases layout_check_cases equiv equiv_bad scan_shift \
+             reset_xcheck mbist_tap_gate gate_faults sram_power sram_power_cases built_views
 # These read the built views, which make only finds once they exist
 CI_VIEW_CHECKS := views_faults top_views top_views_cases
 ci_time = start=$$(date +%s); $(1) || status=1; echo "ci: $(2) took $$(( $$(date +%s) - start )) s"

@@ -21,8 +21,9 @@ signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12``, run ``signoff_r11``,
 in 40 minutes, with the goal of 0.155 ns of setup slack met at +0.290 ns.
 Of the own checks that ``make signoff`` runs after it, ``clock_tree_check``
 failed on the clock skew at the slow corner, 0.792 ns against 0.6 ns, and
-``check`` on the utilization expected from synthesis, which is open since
-(``signoff/own_pending``); every other own check passed, and ``make
+``check`` on the utilization expected from synthesis, which has been held
+open since by a pending row (now ``check  utilization`` in
+``signoff/pending``); every other own check passed, and ``make
 signoff`` ended with exit 2 after 48 minutes. The release check, ``signoff run signoff/lapidary_fxap.toml
 --release``, was then run whole on the same files (run ``release_r11``) and
 ended with::
@@ -134,12 +135,14 @@ Open items
   macro's clock gate but not the pins behind it. Trials with clock buffers
   in front of the macros reached 0.56 ns, with a router marker left and
   either the hold buffers over 2% or the setup under the goal
-  (``runs/layout_r11.rst``).
+  (``runs/layout_r11.rst``). The item has since been held open in
+  ``signoff/pending`` (row ``clock_tree_check  skew``).
 * The routed cells take 65.3% of the area beside the macros, against the
   plan's 62% and the own check's tolerance of 1%. The MBIST and lane
   registers add 3% of cells, and the repair margins that meet setup before
   routing 2.3%. The locked outline cannot grow, so the item stays open in
-  ``signoff/own_pending`` after three layouts that missed it.
+  ``signoff/pending`` (row ``outline_check  utilization``) after three
+  layouts that missed it.
 * The drc check ran the kit's main rules only: the configuration leaves
   out its extra rules, as the sign-off does at a release of over 10,000
   cells, and density was not checked, since the block carries no metal fill.

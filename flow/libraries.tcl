@@ -142,22 +142,29 @@ proc report_readings {stage} {
 }
 
 # Report the worst setup slack of each class of path
-# Classes follow the units that the paths start or end in, the first matching pattern winning.
+# A class holds the paths of its path groups that start or end in its units, the first matching class
+# winning. The groups are the capturing clocks, asynchronous for the recovery checks of the resets and
+# path delay for the paths under set_max_delay: the scan and reset ports and the crossings between
+# tck and clk. Each group's worst paths are found on their own, so that a class is named only from
+# its own paths, and a class with none among them says so.
 set ::path_classes {
-    ports        {^[^./]+$}
-    reset        {u_clock_reset}
-    sram_outputs {u_macro/}
-    mbist        {u_mbist_ctrl|\.mismatch|u_tap_ctrl}
-    lanes        {u_lane_array|u_adder_tree}
-    gram_solve   {u_gram_solve|u_reciprocal|u_solve}
-    crossbar     {u_crossbar}
-    sequencer    {u_sequencer}
-    banks        {u_memory_banks}
-    axi          {u_axi_slave}
+    tap          {tck}                       {}
+    reset        {asynchronous}              {}
+    ports        {clk axi_clk {path delay}}  {^[^./]+$}
+    crossings    {{path delay}}              {}
+    reset        {clk axi_clk}               {u_clock_reset}
+    sram_outputs {clk}                       {u_macro/}
+    mbist        {clk}                       {u_mbist_ctrl|\.mismatch}
+    lanes        {clk}                       {u_lane_array|u_adder_tree}
+    gram_solve   {clk}                       {u_gram_solve|u_reciprocal|u_solve}
+    crossbar     {clk}                       {u_crossbar}
+    sequencer    {clk}                       {u_sequencer}
+    banks        {clk}                       {u_memory_banks}
+    axi          {clk axi_clk}               {u_axi_slave}
 }
-proc path_class {start end} {
-    foreach {class pattern} $::path_classes {
-        if {[regexp $pattern $start] || [regexp $pattern $end]} {
+proc path_class {group start end} {
+    foreach {class groups pattern} $::path_classes {
+        if {$group in $groups && ([regexp $pattern $start] || [regexp $pattern $end])} {
             return $class
         }
     }
@@ -166,21 +173,46 @@ proc path_class {start end} {
 proc report_classes {stage {count 3000}} {
     set worst [dict create]
     set below [dict create]
-    foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
-        set start [get_full_name [get_property $path startpoint]]
-        set end [get_full_name [get_property $path endpoint]]
-        set slack [get_property $path slack]
-        set class [path_class $start $end]
-        if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
-            dict set worst $class [list $slack $start $end]
+    set searched {}
+    foreach group [sta::path_group_names] {
+        if {$group eq "unconstrained"} {
+            continue
         }
-        if {$slack < 0.155} {
-            dict incr below $class
+        lappend searched $group
+        foreach path [find_timing_paths -path_delay max -path_group [list $group] -group_path_count $count \
+                          -endpoint_path_count 1 -sort_by_slack] {
+            set start [get_full_name [get_property $path startpoint]]
+            set end [get_full_name [get_property $path endpoint]]
+            set slack [get_property $path slack]
+            set class [path_class $group $start $end]
+            if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
+                dict set worst $class [list $slack $start $end $group]
+            }
+            if {$slack < 0.155} {
+                dict set below $class $end 1
+            }
         }
     }
-    foreach class [lsort [dict keys $worst]] {
-        lassign [dict get $worst $class] slack start end
-        set count [expr {[dict exists $below $class] ? [dict get $below $class] : 0}]
-        puts [format "%s: class %-12s worst %7.3f ns, %5d ends under 0.155 ns, %s -> %s" $stage $class $slack $count $start $end]
+    set classes [dict create]
+    foreach {class groups pattern} $::path_classes {
+        dict lappend classes $class {*}$groups
+    }
+    foreach class [lsort [concat [dict keys $classes] [expr {[dict exists $worst other] ? "other" : ""}]]] {
+        if {![dict exists $worst $class]} {
+            set groups {}
+            foreach group [lsort -unique [dict get $classes $class]] {
+                if {$group in $searched} {
+                    lappend groups $group
+                }
+            }
+            if {$groups ne ""} {
+                puts [format "%s: class %-12s no path among the worst %d of %s" $stage $class $count [join $groups ", "]]
+            }
+            continue
+        }
+        lassign [dict get $worst $class] slack start end group
+        set ends [expr {[dict exists $below $class] ? [dict size [dict get $below $class]] : 0}]
+        puts [format "%s: class %-12s worst %7.3f ns, %5d ends under 0.155 ns, %s -> %s (%s)" \
+                  $stage $class $slack $ends $start $end $group]
     }
 }

@@ -2,10 +2,11 @@
 
 import argparse
 import math
-import os
 import re
 import sys
 from collections import defaultdict
+
+import pending
 
 UTILIZATION_TOLERANCE = 0.01
 ASPECT_TOLERANCE = 0.01
@@ -28,9 +29,11 @@ SUPPLY_NETS = {"VDD", "VSS"}
 class Failures:
     def __init__(self):
         self.items = []
+        self.names = []
 
     def check(self, name, ok, detail):
         print(f"check: {name:12s} {'ok  ' if ok else 'FAIL'} {detail}", flush=True)
+        self.names.append(name)
         if not ok:
             self.items.append(name)
 
@@ -357,34 +360,22 @@ def clock_branch(inst, pin_net, drivers, design, depth=0):
     return net, inverted
 
 
-def read_pending(path, key):
-    """Rows of the pending list under key, as item name to reason."""
-    rows = {}
-    if not path or not os.path.exists(path):
-        return rows
-    for number, line in enumerate(open(path), 1):
-        if not line.strip() or line.startswith("#"):
-            continue
-        words = line.split(None, 1)
-        if words[0].startswith(key + ":"):
-            if len(words) < 2:
-                sys.exit(f"check: {path}:{number}: row {words[0]} gives no reason")
-            rows[words[0][len(key) + 1:]] = words[1].strip()
-    return rows
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--netlist", required=True, help="synthesized netlist that sized the core")
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--pending", help="pending list whose rows keep failed items open")
+    parser.add_argument("--pending", help="list of open items (signoff/pending) whose rows keep failed items open")
     parser.add_argument("--pending-key", default="outline_check",
-                        help="key in front of the item name in a pending row")
+                        help="the check's name in a row, its make target; the reason starts with the item")
     parser.add_argument("--stage", choices=("placed", "final"), default="placed",
                         help="placed: after detailed placement; final: the routed layout with its fill")
     args = parser.parse_args()
+    try:
+        pending.rows(args.pending, args.pending_key)
+    except pending.PendingError as error:
+        sys.exit(f"check: {error}")
 
     settings = read_settings(args.config)
     for key in ("CORE_UTILIZATION", "CELL_GROWTH", "CORE_ASPECT", "MACRO_HALO", "MACRO_SLOTS", "HISTORY_BANK", "SCAN_CHAINS",
@@ -611,16 +602,14 @@ def main():
                    f"{latches} lockup latches, {len(unlocked)} branch changes without one {unlocked[:3]}")
 
     # Keep a failed item open where the pending list holds a row for it
-    rows = read_pending(args.pending, args.pending_key)
-    failed = [name for name in dict.fromkeys(failures.items) if name not in rows]
-    opened = [name for name in dict.fromkeys(failures.items) if name in rows]
-    stale = [name for name in rows if name not in failures.items]
-    for name in opened:
-        print(f"check: OPEN {name}: {rows[name]}")
-    for name in stale:
-        print(f"check: {name} passed, but {args.pending} still holds its row {args.pending_key}:{name}")
-    if failed or stale:
-        print(f"check: FAILED {len(failed) + len(stale)}: {', '.join(failed + stale)}")
+    items = list(dict.fromkeys(failures.names))
+    try:
+        failed = pending.settle(args.pending, args.pending_key, failures.items, items, say="check:")
+    except pending.PendingError as error:
+        sys.exit(f"check: {error}")
+    opened = [name for name in dict.fromkeys(failures.items) if name not in failed]
+    if failed:
+        print(f"check: FAILED {len(failed)}: {', '.join(failed)}")
         sys.exit(1)
     if opened:
         print(f"check: open {len(opened)} ({', '.join(opened)}), every other floorplan and scan check passed")

@@ -13,15 +13,16 @@ RESET_XCHECK_ARGS = --control scan_out
 .PHONY: scan_shift reset_xcheck mbist_tap_gate gate_faults
 
 scan_shift:
-	GATE_SIM='$(GATE_SIM)' python3 scripts/scan_shift.py $(GATE_NETLIST) --work $(GATE_WORK)/scan_shift \
-	    $(SCAN_SHIFT_ARGS)
+	GATE_SIM='$(GATE_SIM)' $(call pending_check,$@) -- python3 scripts/scan_shift.py $(GATE_NETLIST) \
+	    --work $(GATE_WORK)/scan_shift $(SCAN_SHIFT_ARGS)
 
 reset_xcheck:
-	GATE_SIM='$(GATE_SIM)' python3 scripts/reset_xcheck.py $(GATE_NETLIST) --work $(GATE_WORK)/reset_xcheck \
-	    $(RESET_XCHECK_ARGS)
+	GATE_SIM='$(GATE_SIM)' $(call pending_check,$@) -- python3 scripts/reset_xcheck.py $(GATE_NETLIST) \
+	    --work $(GATE_WORK)/reset_xcheck $(RESET_XCHECK_ARGS)
 
 mbist_tap_gate:
-	GATE_SIM='$(GATE_SIM)' python3 scripts/mbist_tap_gate.py $(GATE_NETLIST) --work $(GATE_WORK)/mbist_tap_gate
+	GATE_SIM='$(GATE_SIM)' $(call pending_check,$@) -- python3 scripts/mbist_tap_gate.py $(GATE_NETLIST) \
+	    --work $(GATE_WORK)/mbist_tap_gate
 
 # Run each check on faulty copies of the netlist
 # A check passes here only if it exits with 1 and names the fault. Exit code 2 means that it could

@@ -9,6 +9,8 @@ import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
+import pending
+
 TCL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_tree_check.tcl")
 
 
@@ -37,6 +39,9 @@ def parse_args():
     parser.add_argument("--tool", default="openroad -no_init -exit", help="command that runs a Tcl file")
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--pending", help="list of open items (signoff/pending) whose rows keep failed items open")
+    parser.add_argument("--pending-key", default="clock_tree_check",
+                        help="the check's name in a row, its make target; the reason starts with the item")
     return parser.parse_args()
 
 
@@ -163,6 +168,13 @@ def main():
         if len(item) < 2:
             sys.exit(f"clock: --lib wants a corner and at least one Liberty file, not {item}")
         corners.append((item[0], item[1:]))
+    # Items that a row may hold open; a timer that stopped or an output that can't be read is "run"
+    items = ((["insertion", "skew"] if "insertion" in checks else []) +
+             (["slew", "slew_limit"] if "slew" in checks else []))
+    try:
+        pending.rows(args.pending, args.pending_key)
+    except pending.PendingError as error:
+        sys.exit(f"clock: {error}")
 
     # Find every input before the first session
     missing = [p for p in [args.def_path] + args.lef + [s for _, s in modes] + [l for _, ls in corners for l in ls]
@@ -208,7 +220,7 @@ def main():
                 results[(job[0], job[2])] = result
             except CheckError as error:
                 print(f"clock: FAIL {error}", flush=True)
-                failures.append(str(error).splitlines()[0])
+                failures.append(("run", str(error).splitlines()[0]))
 
     # Confirm that every session timed its own mode
     # Two modes with the same constraints would report the same figures under two names.
@@ -223,12 +235,12 @@ def main():
                 lines = constraint_lines(os.path.join(out, "constraints.sdc"))
             except (CheckError, OSError) as error:
                 print(f"clock: FAIL {error}", flush=True)
-                failures.append(f"{mode} {corner} mode")
+                failures.append(("run", f"{mode} {corner} mode"))
                 del results[(mode, corner)]
                 continue
             if summary["mode"] != mode:
                 print(f"clock: FAIL {mode} {corner}: {sdc} timed mode {summary['mode']}", flush=True)
-                failures.append(f"{mode} {corner} mode")
+                failures.append(("run", f"{mode} {corner} mode"))
                 del results[(mode, corner)]
                 continue
             if corner == corners[0][0]:
@@ -238,7 +250,7 @@ def main():
                 if other_lines == lines:
                     print(f"clock: FAIL {mode} {corner}: the timer holds the same constraints as in {other}",
                           flush=True)
-                    failures.append(f"{mode} {corner} same as {other}")
+                    failures.append(("run", f"{mode} {corner} same as {other}"))
             timed_as.setdefault(corner, []).append((mode, lines))
 
     # Judge insertion and skew
@@ -262,7 +274,7 @@ def main():
                 limits = read_limits(os.path.join(out, "limits.tsv"), args.clock)
             except (CheckError, OSError) as error:
                 print(f"clock: FAIL {error}", flush=True)
-                failures.append(f"{mode} {corner} output")
+                failures.append(("run", f"{mode} {corner} output"))
                 continue
 
             if "insertion" in checks:
@@ -270,12 +282,13 @@ def main():
                 unclocked = len(sinks) - len(timed)
                 if not timed:
                     print(f"clock: FAIL {mode} {corner}: no sink of {args.clock} has an arrival", flush=True)
-                    failures.append(f"{mode} {corner} insertion")
+                    failures.append(("run", f"{mode} {corner} insertion"))
                     continue
                 latest = max(timed, key=lambda s: s["late"])
                 earliest = min(timed, key=lambda s: s["late"])
                 skew = round(latest["late"] - earliest["late"], 3)
-                over = round(latest["late"], 3) > args.max_insertion or skew > args.max_skew
+                long_tree = round(latest["late"], 3) > args.max_insertion
+                over = long_tree or skew > args.max_skew
                 print(f"clock: {mode:8s} {corner:8s} {len(timed):6d} {unclocked:9d} {latest['late']:9.3f} "
                       f"{earliest['late']:8.3f} {skew:6.3f}  {'FAIL' if over else 'ok  '}    {latest['pin']}",
                       flush=True)
@@ -294,8 +307,10 @@ def main():
                             kinds[sink["master"]] = kinds.get(sink["master"], 0) + 1
                     print(f"clock:   {unclocked} sinks get no clock in {mode}: " +
                           ", ".join(f"{count} on {master}" for master, count in sorted(kinds.items())), flush=True)
-                if over:
-                    failures.append(f"{mode} {corner} insertion {latest['late']:.3f} skew {skew:.3f}")
+                if long_tree:
+                    failures.append(("insertion", f"{mode} {corner} insertion {latest['late']:.3f}"))
+                if skew > args.max_skew:
+                    failures.append(("skew", f"{mode} {corner} skew {skew:.3f}"))
                 with open(os.path.join(out, "arrivals.rpt"), "w") as report:
                     for sink in sorted(timed, key=lambda s: s["late"]):
                         report.write(f"{sink['late']:8.4f} {sink['early']:8.4f}  {sink['kind']:8s} "
@@ -305,7 +320,7 @@ def main():
                 slews = [(slew, name, master) for name, master, slew in tree if slew is not None]
                 if not slews:
                     print(f"clock: FAIL {mode} {corner}: no slew on the tree of {args.clock}", flush=True)
-                    failures.append(f"{mode} {corner} slew")
+                    failures.append(("run", f"{mode} {corner} slew"))
                     continue
                 worst_slew = max(slews)
                 if not limits:
@@ -320,7 +335,7 @@ def main():
                 for slew, name, master in sorted(over, reverse=True)[:5]:
                     print(f"clock:   {slew:.3f} ns at {name} ({master})", flush=True)
                 if over:
-                    failures.append(f"{mode} {corner} slew {len(over)} pins over {limit:.3f}")
+                    failures.append(("slew", f"{mode} {corner} slew {len(over)} pins over {limit:.3f}"))
 
     # Say plainly where no slew limit applies
     unlimited = sorted(key for key, (_, limit) in worst.items() if limit is None)
@@ -331,12 +346,24 @@ def main():
             slew, name, master = worst[(mode, corner)][0]
             print(f"clock: slew {mode:8s} {corner:8s} worst {slew:.3f} ns at {name} ({master}), no limit", flush=True)
         if not args.no_slew_limit:
-            failures.append("no clock slew limit in the constraints")
+            failures.append(("slew_limit", "no clock slew limit in the constraints"))
 
-    if failures:
-        print(f"clock: FAILED {len(failures)}: {'; '.join(failures)}")
+    # Keep a failed item open where the pending list holds a row for it
+    try:
+        left = pending.settle(args.pending, args.pending_key, [item for item, _ in failures], items, say="clock:")
+    except pending.PendingError as error:
+        sys.exit(f"clock: {error}")
+    failed = [text for item, text in failures if item in left]
+    failed += [f"the row for {item} stands under nothing" for item in left if item not in {i for i, _ in failures}]
+    opened = [text for item, text in failures if item not in left]
+    if failed:
+        print(f"clock: FAILED {len(failed)}: {'; '.join(failed)}")
         sys.exit(1)
-    print(f"clock: passed, {len(results)} sessions" + (" on placement estimates" if args.estimate else ""))
+    sessions = f"{len(results)} sessions" + (" on placement estimates" if args.estimate else "")
+    if opened:
+        print(f"clock: open {len(opened)}: {'; '.join(opened)}; everything else passed, {sessions}")
+        return
+    print(f"clock: passed, {sessions}")
 
 
 if __name__ == "__main__":

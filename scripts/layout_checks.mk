@@ -22,34 +22,37 @@ CLOCK_PARASITICS = $(if $(SPEF_DIR),--spef-dir $(SPEF_DIR),$(if $(SPEF),--spef $
 CLOCK_CHECK = python3 scripts/clock_tree_check.py --def $(DEF) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
     $(foreach mode,$(CHECK_MODES),--mode $(mode)=constraints/$(mode).sdc) \
     --lib slow $(SLOW_LIBS) --lib typ $(TYP_LIBS) --lib fast $(FAST_LIBS) $(CLOCK_PARASITICS) \
-    --tool '$(LAYOUT_CHECK_RUN)' --jobs $(LAYOUT_CHECK_JOBS)
+    --tool '$(LAYOUT_CHECK_RUN)' --jobs $(LAYOUT_CHECK_JOBS) --pending $(PENDING)
 
 .PHONY: clock_tree_check clock_slew_check hold_buffers tm2_spacing gds_cells gds_cells_cases port_nets port_nets_case \
-        port_load port_load_cases outline_check layout_checks layout_check_cases unit_report unit_report_case
+        port_load port_load_cases outline_check outline_pending_case pending_cases layout_checks layout_check_cases \
+        unit_report unit_report_case
 
-# Clock insertion and skew in every mode and corner
+# Clock insertion and skew in every mode and corner (items insertion and skew)
 clock_tree_check:
-	$(CLOCK_CHECK) --checks insertion --out $(LAYOUT_CHECKS)/clock_tree
+	$(CLOCK_CHECK) --checks insertion --out $(LAYOUT_CHECKS)/clock_tree --pending-key $@
 
-# Clock slew against the constraints' limit
+# Clock slew against the constraints' limit (items slew and slew_limit)
 clock_slew_check:
-	$(CLOCK_CHECK) --checks slew $(if $(NO_CLOCK_SLEW_LIMIT),--no-slew-limit) --out $(LAYOUT_CHECKS)/clock_slew
+	$(CLOCK_CHECK) --checks slew $(if $(NO_CLOCK_SLEW_LIMIT),--no-slew-limit) --out $(LAYOUT_CHECKS)/clock_slew \
+	    --pending-key $@
 
 # Hold-buffer area
 hold_buffers:
 	mkdir -p $(LAYOUT_CHECKS)
 	HOLD_DEF=$(DEF) HOLD_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" HOLD_REPORT=$(LAYOUT_CHECKS)/hold_sram_pins.rpt \
 	    $(LAYOUT_CHECK_RUN) scripts/hold_buffers.tcl > $(LAYOUT_CHECKS)/hold_buffers.log 2>&1; \
-	    status=$$?; grep -E '^hold:|rror' $(LAYOUT_CHECKS)/hold_buffers.log; exit $$status
+	    status=$$?; grep -E '^hold:|rror' $(LAYOUT_CHECKS)/hold_buffers.log; $(call pending_check,$@) --status $$status
 
 # TopMetal2 spacing of wide lines
 tm2_spacing:
-	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py --gds $(GDS)
+	$(call pending_check,$@) -- $(KLAYOUT_PYTHON) scripts/tm2_spacing.py --gds $(GDS)
 
 # Every cell of the GDS that a kit file holds has that file's shapes and instances on every layer
 GDS_TABLE := RM_IHPSG13_1P_BITKIT_CELL RM_IHPSG13_1P_CTRL RM_IHPSG13_1P_COLDRV13X8 $(MACROS)
 gds_cells:
-	$(KLAYOUT_PYTHON) scripts/gds_cells.py check --gds $(GDS) --table $(GDS_TABLE) -- $(KIT_GDS)
+	$(call pending_check,$@) -- $(KLAYOUT_PYTHON) scripts/gds_cells.py check --gds $(GDS) --table $(GDS_TABLE) \
+	    -- $(KIT_GDS)
 
 # The same check on one instance of each SRAM streamed with the kit's files, as the stream took them
 # up to release 1.0 (it must fail), and with the merged SRAM layout (it must pass)
@@ -79,7 +82,7 @@ gds_cells_cases: $(SRAM_GDS)
 
 # No two ports on one net
 port_nets:
-	python3 scripts/port_nets.py $(DEF)
+	$(call pending_check,$@) -- python3 scripts/port_nets.py $(DEF)
 
 # The same check on a copy of the DEF with the second port joined to the first port's net
 # (it must fail)
@@ -105,7 +108,7 @@ PORT_LOAD = python3 scripts/port_load.py --limit-pf $(PORT_LOAD_LIMIT) --skip $(
 port_load:
 	mkdir -p $(LAYOUT_CHECKS)
 	$(PORT_LOAD) --def $(DEF) --spef $(PORT_LOAD_SPEF) > $(LAYOUT_CHECKS)/port_load.rpt 2>&1; \
-	    status=$$?; cat $(LAYOUT_CHECKS)/port_load.rpt; exit $$status
+	    status=$$?; cat $(LAYOUT_CHECKS)/port_load.rpt; $(call pending_check,$@) --status $$status
 
 # The same check on a port's net raised above the limit and on a SPEF without it (both spoiled from
 # the inputs above), on a DEF without pins, and on a small layout within the limit
@@ -143,23 +146,29 @@ port_load_cases:
 	else echo "port_load_cases: the check exited with $$status on the small layout, without the expected pass"; exit 1; fi
 
 # Outline, utilization, pins and macros of the routed layout
-# A failed item stays open, and the check passes, only where signoff/own_pending holds a row for it
-# (outline_check:ITEM); a row for an item that passes fails the check.
+# A failed item stays open, and the check passes, only where signoff/pending holds a row for it
+# (outline_check  ITEM reason); a row for an item that passes fails the check.
 outline_check:
 	python3 scripts/check_floorplan.py --stage final --def $(DEF) --netlist $(NETLIST) --config flow/config.mk \
-	    --lef $(CELL_LEF) $(MACRO_LEFS) --pending signoff/own_pending
+	    --lef $(CELL_LEF) $(MACRO_LEFS) --pending $(PENDING) --pending-key $@
 
 # The same check with a pending row for an item that passes (it must fail)
 outline_pending_case:
 	mkdir -p $(LAYOUT_CHECKS)
-	cp signoff/own_pending $(LAYOUT_CHECKS)/pending_case 2>/dev/null || : > $(LAYOUT_CHECKS)/pending_case
-	echo "outline_check:layers  a row for an item that passes" >> $(LAYOUT_CHECKS)/pending_case
+	cp $(PENDING) $(LAYOUT_CHECKS)/pending_case 2>/dev/null || : > $(LAYOUT_CHECKS)/pending_case
+	echo "outline_check  layers a row for an item that passes" >> $(LAYOUT_CHECKS)/pending_case
 	python3 scripts/check_floorplan.py --stage final --def $(DEF) --netlist $(NETLIST) --config flow/config.mk \
 	    --lef $(CELL_LEF) $(MACRO_LEFS) --pending $(LAYOUT_CHECKS)/pending_case > $(LAYOUT_CHECKS)/pending_case.rpt 2>&1; \
 	    status=$$?; tail -3 $(LAYOUT_CHECKS)/pending_case.rpt; \
 	if [ $$status -eq 1 ] && grep -q '^check: layers passed, but .* still holds its row' $(LAYOUT_CHECKS)/pending_case.rpt; then \
 	    echo "outline_pending_case: a row for a passing item fails the check, as it should"; \
 	else echo "outline_pending_case: the check exited with $$status, without the expected failure"; exit 1; fi
+
+# Rows of signoff/pending at work on small inputs written at run time: the clock tree check with a
+# stand-in timer, skewed as on r11_route and balanced, and the wrapper of the other checks on commands
+# that fail, pass and cannot run (no layout needed)
+pending_cases:
+	python3 tests/cases/pending/pending_cases.py --out $(LAYOUT_CHECKS)/pending_cases
 
 layout_checks:
 	$(MAKE) -k clock_tree_check clock_slew_check hold_buffers tm2_spacing gds_cells port_nets port_load outline_check

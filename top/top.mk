@@ -90,10 +90,11 @@ $(foreach kind,$(TOP_KINDS),$(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_C
     $(eval $(call top_timing,$(kind),$(mode),$(corner))))))
 
 # Compare the model's port slacks with the flat ones
-$(TOP_BUILD)/compare.txt: $(TOP_REPORTS) top/compare_ports.py top/known_misses.txt
+# A failure kept open by a row of the pending list is written too; a change of the list compares again.
+$(TOP_BUILD)/compare.txt: $(TOP_REPORTS) top/compare_ports.py top/known_misses.txt $(wildcard $(PENDING))
 	python3 top/compare_ports.py --dir $(TOP_TIMING) --modes $(TOP_MODES) --corners $(TOP_CORNERS) \
 	    --known top/known_misses.txt > $@.tmp; status=$$?; cat $@.tmp; \
-	if [ $$status -eq 0 ]; then mv $@.tmp $@; else exit $$status; fi
+	$(call pending_check,top_views) --status $$status && mv $@.tmp $@
 
 # Run the top's checks on faulty inputs
 # Each must exit with the given code and print the given line: 1 for a fault found, 2 for a
