@@ -19,7 +19,7 @@ EQUIV_RUN = tools/equiv/run.sh --top $(EQUIV_TOP) --stages $(EQUIV_STAGES) --lan
 .PHONY: equiv equiv_bad
 
 equiv:
-	$(EQUIV_RUN) --netlist $(EQUIV_NETLIST) --work $(EQUIV_DIR) -- $(RTL_FILES)
+	$(call pending_check,$@) -- $(EQUIV_RUN) --netlist $(EQUIV_NETLIST) --work $(EQUIV_DIR) -- $(RTL_FILES)
 
 # Check that one changed gate fails the check
 # The gate sits in the AXI write handshake, where a fault shows at a port within a few clocks and
