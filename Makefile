@@ -159,8 +159,8 @@ CI_THREADS := 6
 CI_JOBS := 4
 CI_FUNCTION := lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage
 CI_CHECKS := check outline_check outline_pending_case pending_cases hold_buffers tm2_spacing gds_cells gds_cells_cases \
-             port_nets port_nets_case port_load port_load_cases layout_check_cases equiv equiv_bad scan_shift \
-             reset_xcheck mbist_tap_gate gate_faults sram_power sram_power_cases built_views
+             port_nets port_nets_case port_load port_load_cases area_classes_case layout_check_cases equiv equiv_bad \
+             scan_shift reset_xcheck mbist_tap_gate gate_faults sram_power sram_power_cases built_views
 # These read the built views, which make only finds once they exist
 CI_VIEW_CHECKS := views_faults top_views top_views_cases
 ci_time = start=$$(date +%s); $(1) || status=1; echo "ci: $(2) took $$(( $$(date +%s) - start )) s"

@@ -98,6 +98,12 @@ DEF_SKIPPED = {"VIAS", "NONDEFAULTRULES", "PROPERTYDEFINITIONS", "REGIONS", "GRO
 DEF_SECTIONS = ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES")
 
 
+def def_row(statement):
+    """Origin, site counts and step of a ROW statement."""
+    words = statement.split()
+    return int(words[3]), int(words[4]), int(words[7]), int(words[9]), int(words[11])
+
+
 def read_def(path):
     design = {"components": {}, "pins": {}, "nets": {}, "routed": set(), "blockages": [], "rows": [],
               "wire_layers": set(), "special_layers": set()}
@@ -120,8 +126,7 @@ def read_def(path):
                 numbers = [int(v) for v in re.findall(r"-?\d+", stripped)]
                 design["die"] = (numbers[0], numbers[1], numbers[2], numbers[3])
             elif keyword == "ROW":
-                words = stripped.split()
-                design["rows"].append((int(words[3]), int(words[4]), int(words[7]), int(words[9]), int(words[11])))
+                design["rows"].append(def_row(stripped))
             elif keyword in DEF_SECTIONS:
                 section = keyword
                 parts = []
@@ -234,20 +239,53 @@ def footprint(component, masters, dbu):
     return x, y, x + round(width * dbu), y + round(height * dbu)
 
 
+def core_outline(design, masters):
+    """The core box, from the rows up to the top row or the highest macro, and the macros."""
+    rows = design["rows"]
+    if not rows:
+        sys.exit("check: the DEF has no rows")
+    dbu = design["dbu"]
+    macros = {name: c for name, c in design["components"].items()
+              if c[0] in masters and c[0].startswith("RM_")}
+    if not macros:
+        sys.exit("check: the DEF has no macros")
+    row_height = masters[next(c[0] for c in design["components"].values()
+                              if c[0].startswith("sg13g2_"))]["size"][1]
+    core_top = max(r[1] for r in rows) + round(row_height * dbu)
+    for macro in macros.values():
+        core_top = max(core_top, footprint(macro, masters, dbu)[3])
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[0] + r[2] * r[4] for r in rows), core_top)
+    return core, macros
+
+
+def area_beside_macros(design, masters):
+    """Core area beside the macros in um2, the area that the utilization refers to."""
+    core, macros = core_outline(design, masters)
+    dbu = design["dbu"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
+    return core_area - sum(masters[c[0]]["size"][0] * masters[c[0]]["size"][1] for c in macros.values())
+
+
 def overlap(a, b):
     return min(a[2], b[2]) > max(a[0], b[0]) and min(a[3], b[3]) > max(a[1], b[1])
+
+
+def netlist_cells(path):
+    """Master and instance name of each standard cell of a flat netlist, the name unescaped."""
+    pattern = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\(")
+    for line in open(path):
+        match = pattern.match(line)
+        if match:
+            yield match.group(1), match.group(2).lstrip("\\")
 
 
 def netlist_area(path, masters):
     area = 0.0
     cells = 0
-    pattern = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\(")
-    for line in open(path):
-        match = pattern.match(line)
-        if match:
-            width, height = masters[match.group(1)]["size"]
-            area += width * height
-            cells += 1
+    for master, _ in netlist_cells(path):
+        width, height = masters[master]["size"]
+        area += width * height
+        cells += 1
     return cells, area
 
 
@@ -405,31 +443,17 @@ def main():
     aspect = float(settings["CORE_ASPECT"])
     failures.check("outline", abs(die_width / die_height / aspect - 1) <= ASPECT_TOLERANCE,
                    f"die {die_width:.2f} x {die_height:.2f} um, aspect {die_width / die_height:.4f} for {aspect}")
-    rows = design["rows"]
-    if not rows:
-        sys.exit("check: the DEF has no rows")
-    core = (min(r[0] for r in rows), min(r[1] for r in rows),
-            max(r[0] + r[2] * r[4] for r in rows), max(r[1] for r in rows))
-    macros = {name: c for name, c in design["components"].items()
-              if c[0] in masters and c[0].startswith("RM_")}
-    if not macros:
-        sys.exit("check: the DEF has no macros")
-    row_height = masters[next(c[0] for c in design["components"].values()
-                              if c[0].startswith("sg13g2_"))]["size"][1]
-    core_top = max(r[1] for r in rows) + round(row_height * dbu)
-    for macro in macros.values():
-        core_top = max(core_top, footprint(macro, masters, dbu)[3])
-    core_area = (core[2] - core[0]) * (core_top - core[1]) / dbu / dbu
-    core_aspect = (core[2] - core[0]) / (core_top - core[1])
+    core, macros = core_outline(design, masters)
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
+    core_aspect = (core[2] - core[0]) / (core[3] - core[1])
     failures.check("outline", abs(core_aspect / aspect - 1) <= ASPECT_TOLERANCE,
-                   f"core {(core[2] - core[0]) / dbu:.2f} x {(core_top - core[1]) / dbu:.2f} um, aspect {core_aspect:.4f}")
+                   f"core {(core[2] - core[0]) / dbu:.2f} x {(core[3] - core[1]) / dbu:.2f} um, aspect {core_aspect:.4f}")
 
     # Utilization
     # The target is the routed cell area, after scan flops, stitching, lockup latches, the clock tree
     # and every repair. Before routing only the floorplan's sizing can be held to it: the
     # synthesized area times the growth that the floorplan assumed.
-    macro_area = sum(masters[c[0]]["size"][0] * masters[c[0]]["size"][1] for c in macros.values())
-    free_area = core_area - macro_area
+    free_area = area_beside_macros(design, masters)
     cells, synthesized = netlist_area(args.netlist, masters)
     target = float(settings["CORE_UTILIZATION"])
     growth = float(settings["CELL_GROWTH"])
@@ -617,4 +641,5 @@ def main():
     print("check: all floorplan and scan checks passed")
 
 
-main()
+if __name__ == "__main__":
+    main()

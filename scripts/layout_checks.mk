@@ -26,7 +26,7 @@ CLOCK_CHECK = python3 scripts/clock_tree_check.py --def $(DEF) --lef $(TECH_LEF)
 
 .PHONY: clock_tree_check clock_slew_check hold_buffers tm2_spacing gds_cells gds_cells_cases port_nets port_nets_case \
         port_load port_load_cases outline_check outline_pending_case pending_cases layout_checks layout_check_cases \
-        unit_report unit_report_case
+        unit_report unit_report_case area_classes area_classes_case
 
 # Clock insertion and skew in every mode and corner (items insertion and skew)
 clock_tree_check:
@@ -203,3 +203,46 @@ unit_report_case:
 	    --timing $(UNIT_REPORT)/endpoints.tsv --out $(UNIT_REPORT)/case/units.rpt > $(UNIT_REPORT)/case/report.log 2>&1; \
 	    status=$$?; cat $(UNIT_REPORT)/case/report.log; rm $(UNIT_REPORT)/case/no_components.def; \
 	    test $$status -ne 0 && grep -q 'FAIL .*no COMPONENTS section' $(UNIT_REPORT)/case/report.log
+
+# Cell area by class at each stage of a layout
+# AREA_BUILD is a flow folder with the stage DEFs and the synthesized netlist. AREA_BASE is a table
+# that this target saved for another layout, which each stage is compared with.
+AREA_BUILD ?= $(BUILD)
+AREA_STAGES ?= place stitch dplace cts grt route eco_shift eco mend final
+AREA_NAME ?= layout
+AREA_BASE ?=
+AREA_REPORT ?= $(LAYOUT_CHECKS)/area_classes
+AREA_CLASSES = python3 scripts/area_classes.py --lef $(CELL_LEF) $(MACRO_LEFS) --config flow/config.mk
+area_def = $(AREA_BUILD)/$(1)/lapidary_fxap.def
+AREA_FOUND = $(strip $(foreach stage,$(AREA_STAGES),$(if $(wildcard $(call area_def,$(stage))),$(stage))))
+AREA_MISSING = $(filter-out $(AREA_FOUND),$(AREA_STAGES))
+area_classes:
+	mkdir -p $(AREA_REPORT)
+	$(if $(AREA_FOUND),,@echo "area_classes: error: no stage DEF in $(AREA_BUILD)"; exit 2)
+	$(if $(AREA_MISSING),@echo "area_classes: no DEF in $(AREA_BUILD) for $(AREA_MISSING)$(comma) left out of the table")
+	$(AREA_CLASSES) --netlist $(AREA_BUILD)/synth/lapidary_fxap.v \
+	    --def $(foreach stage,$(AREA_FOUND),$(stage)=$(call area_def,$(stage))) \
+	    --hold-chains --name $(AREA_NAME) --save $(AREA_REPORT)/$(AREA_NAME).tsv $(if $(AREA_BASE),--compare $(AREA_BASE)) \
+	    > $(AREA_REPORT)/$(AREA_NAME).rpt 2>&1; status=$$?; cat $(AREA_REPORT)/$(AREA_NAME).rpt; exit $$status
+
+# The area report on a small layout, and on bad inputs (it must stop on each)
+# The small layout's cells fill 223 um2 of its 21,989 um2 beside the macro, two of its hold cells
+# in one chain.
+AREA_CASES = $(LAYOUT_CHECKS)/area_cases
+AREA_CASE = tests/cases/layout/area
+area_case = $(AREA_CLASSES) $(3) > $(AREA_CASES)/$(1).rpt 2>&1; status=$$?; tail -3 $(AREA_CASES)/$(1).rpt; \
+    if [ $$status -eq $(2) ] && grep -qF '$(4)' $(AREA_CASES)/$(1).rpt; then \
+        echo "area_classes_case: $(1) gives exit code $(2) and the expected line"; \
+    else echo "area_classes_case: $(1) exited with $$status, without the expected line"; exit 1; fi
+area_classes_case:
+	mkdir -p $(AREA_CASES)
+	$(call area_case,small,0,--def final=$(AREA_CASE)/small.def --netlist $(AREA_CASE)/small.v --hold-chains,\
+	    final: 14 instances$(comma) 12 counted cells of 223 um2 in 21989 um2 beside the macros)
+	grep -qF 'hold cells in chains (a hold cell driving another): 2 cells$(comma) 24 um2$(comma) 1 chains' \
+	    $(AREA_CASES)/small.rpt || { echo "area_classes_case: small gives no chain of two hold cells"; exit 1; }
+	$(call area_case,spoiled,2,--def final=$(AREA_CASE)/spoiled.def,no LEF for 1 masters$(comma) such as sg13g2_inv_3)
+	sed '/^COMPONENTS /,/^END COMPONENTS/d' $(AREA_CASE)/small.def > $(AREA_CASES)/no_components.def
+	$(call area_case,no_components,2,--def final=$(AREA_CASES)/no_components.def,has no COMPONENTS section)
+	sed 's/^    - hold3 /    hold3 /' $(AREA_CASE)/small.def > $(AREA_CASES)/unparsed.def
+	$(call area_case,unparsed,2,--def final=$(AREA_CASES)/unparsed.def,unparsed.def:18: unparsed component)
+	$(call area_case,missing,2,--def final=$(AREA_CASES)/missing.def,cannot read DEF $(AREA_CASES)/missing.def)
