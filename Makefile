@@ -50,6 +50,7 @@ $(eval $(call stage,place,$(call db,scan),slow))
 $(eval $(call stage,stitch,$(call db,place),slow))
 $(eval $(call stage,dplace,$(call db,stitch),slow))
 $(eval $(call stage,cts,$(call db,dplace),slow fast))
+$(call db,cts): flow/clock_bands.tcl
 $(eval $(call stage,grt,$(call db,cts),slow fast))
 $(eval $(call stage,route,$(call db,grt),slow fast))
 $(eval $(call stage,eco_shift,$(call db,route),slow fast,eco,constraints/shift.sdc))

@@ -38,12 +38,12 @@ export FLOW_SDC ?= constraints/mbist.sdc
 
 # Floorplan
 # CORE_UTILIZATION is the routed standard-cell area over the core area beside the macros, fill
-# aside. The floorplan sizes the core from the synthesized area times CELL_GROWTH, measured on the
-# first routed run at 8 lanes: 1,671,516 um2 synthesized became 2,273,822 um2 routed, 1.360 times
-# as much. Scan flops, the reset and scan_enable trees and placement repair give 1.29 of it, and the
-# clock tree and the hold buffers most of the rest.
+# aside. The floorplan's estimate and the placement check take the synthesized area times
+# CELL_GROWTH, measured on r12_route: 1,728,492 um2 synthesized became 2,275,254 um2 routed, 1.316
+# times as much. Scan flops give 1.18 of it, the reset and scan_enable trees and placement repair
+# most of the rest. (The first routed run at 8 lanes, with the larger scan flop, grew 1.360 times.)
 export CORE_UTILIZATION = 0.62
-export CELL_GROWTH = 1.360
+export CELL_GROWTH = 1.316
 export CORE_ASPECT = 1.6
 # Core of the RTL freeze (d2155f9), which the specification's die area and aspect limits hold;
 # leave both empty to size the core from the synthesized area
@@ -93,7 +93,8 @@ export TAPS_PER_EDGE = 3
 
 # Scan
 export SCAN_CHAINS = 16
-export SCAN_FLOP = sg13g2_sdfrbp_1
+# The flops' Q_N outputs are never used, so the scan flop without one saves 5.4 um2 a flop
+export SCAN_FLOP = sg13g2_sdfrbpq_1
 export LOCKUP_LATCH = sg13g2_dllrq_1
 export CHAIN_SPREAD = 8
 
@@ -114,7 +115,14 @@ export MAX_WIRE_LENGTH = 800
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_MAX_SKEW = 0.3
+# Under about 0.17 ns the builder balances the whole tree and spends no skew on timing
+export CTS_MAX_SKEW = 0.1
+# Buffer at the head of each logic band's branch
+export CLOCK_BAND_BUFFER = sg13g2_buf_16
+# The macros' clocks lead the registers' 5th percentile by this much, so that the SRAM inputs
+# need less hold delay; each macro's gate moves up at most MACRO_CLOCK_LEVELS levels
+export MACRO_CLOCK_LEAD = 0.1
+export MACRO_CLOCK_LEVELS = 3
 # Hold into the SRAMs needs margin at the fast corner
 export HOLD_MARGIN = 0.1
 # Buffer for an input port that the repairs joined to logic again
