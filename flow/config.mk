@@ -136,6 +136,8 @@ export GRT_ADJUST = Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
 
+# Most passes of setup repair on global routes, the flow's two included
+export GRT_REPAIR_PASSES = 6
 # Detailed routing starts only with setup at global route within 5% of the clk period
 export GRT_SETUP_FLOOR = 0.388
 

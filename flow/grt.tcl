@@ -35,6 +35,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 check_placement
 
+# Repair setup again while it gains
+# A net that a repair adds can run round a macro tier on its new route, so a later pass can gain
+# or lose up to 1 ns. The hook repeats the pass on the new routes and takes back one that loses.
+estimate_parasitics -global_routing
+run_hook grt_repair
+
 # Repair antennas with diodes
 repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
 detailed_placement
