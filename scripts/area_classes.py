@@ -24,7 +24,7 @@ ADDED_CLASSES = [
     ("rebuilt logic", r"remap\d"),
     ("split and clone", r"(split|clone)\d"),
     ("hold", r"hold\d"),  # dplace, cts, eco
-    ("clock tree", r"clkbuf|clkload"),  # cts, eco
+    ("clock tree", r"clkbuf|clkload|clock_band_"),  # cts, eco
 ]
 CLASSES = ["logic", "flops", "clock gates", "upsizing", "downsizing", "tie cells", *[name for name, _ in ADDED_CLASSES],
            "antenna diodes", "other"]

@@ -21,7 +21,7 @@ CORNER_PINS = ("clk", "rst_n", "clock_phase")
 CORNER_REACH = 150.0
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 # instance names that the tree builder, hold repair and antenna repair give their cells
-ADDED_CELLS = [("clkbuf", "clock tree"), ("clkload", "clock tree"), ("hold", "hold buffers"),
+ADDED_CELLS = [("clkbuf", "clock tree"), ("clkload", "clock tree"), ("clock_band_", "clock tree"), ("hold", "hold buffers"),
                ("ANTENNA", "antenna diodes")]
 SUPPLY_NETS = {"VDD", "VSS"}
 
