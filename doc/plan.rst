@@ -537,8 +537,9 @@ access.
 Test
 ----
 
-Every clk flip-flop outside the TAP is replaced by ``sg13g2_sdfrbp_1`` after
-the floorplan, and 16 chains are stitched after the first global placement,
+Every clk flip-flop outside the TAP is replaced by ``sg13g2_sdfrbpq_1``
+(the scan flop without Q_N, which no flop of the design uses) after the
+floorplan, and 16 chains are stitched after the first global placement,
 ordered by placement, with lengths within 8 flops of each other. A
 ``sg13g2_dllrq_1`` lockup latch is inserted wherever a chain passes from one
 clock-gate branch to another. The chains start at ``scan_in[i]`` and end at
@@ -605,9 +606,12 @@ placement repair, the clock tree and the hold buffers make the routed cells
 row and site grid, and the die adds a margin of 41.58 um at the north and
 south edges (the TopMetal1 bars) and 66.72 um at the sides, 3329.28 um by
 2079.00 um. The outline stays as frozen. The MBIST and lane registers of
-release 2.0 add 3% to the synthesized cells (1.730 mm2), and with the
-repair margins that meet setup before routing the routed cells take 65.3%
-of the area beside the macros.
+release 2.0 add 3% to the synthesized cells (1.728 mm2), and with the
+repair margins that meet setup before routing the routed cells took 65.3%
+of the area beside the macros. The scan flop without Q_N saves 5.4 um2 on
+each of the 17,788 scan flops, and the band-by-band clock tree needs fewer
+buffers, so the cells of release 2.1 take about 62% again (run record Area
+r12).
 
 A 512x64 macro is 784.48 um wide and 191.34 um high, with its signal pins on
 Metal2 along one long edge and obstructions on Metal1 to Metal4. Three macros
@@ -734,15 +738,40 @@ generator.
 Clock tree
 ~~~~~~~~~~
 
-The farthest sink is about 4.6 mm from the southwest pin. With stock wires
-that alone is about 2.9 ns, so the upper half of the tree's levels is routed
-with a wide non-default rule and driven by ``sg13g2_buf_16``, to keep the
-insertion delay under 3.0 ns and the skew under 0.6 ns over flip-flop, latch
-and macro clock pins. Each leaf buffer drives at most eight sinks, the
-library's fanout limit. Clock gates are nodes of the tree, and the levels
-below each gate are balanced against the rest of the tree. The tree builder
-places the buffers itself. A hand-built trunk with an H-tree to the taps
-was tried and came out later than the builder's tree (run record Clock tree
+The clock enters at the southwest corner, and its sinks lie in the three
+logic bands, the two strips and the channels between the macro columns. No
+clock wire can run north to south over a macro, because the macros close
+Metal1 to Metal4 and Metal5 runs east to west. A wire drawn across a tier is
+routed round it through a channel, so the tree is built band by band:
+
+==============  ==========================================================
+Tier            Contents
+==============  ==========================================================
+Trunk           From clk to one ``sg13g2_buf_16`` in each band's middle, at
+                the x centroid of its sinks. The builder buffers the trunk
+                along the west strip and the channels.
+Band branches   Every flip-flop, lockup latch and clock gate of a band, and
+                of the strips and channels nearest to it in y, hangs from
+                its band's buffer (3,410, 7,168 and 5,766 sinks in bands
+                1 to 3).
+Below a gate    The builder balances the levels behind each clock gate
+                against the rest of the tree.
+Leaves          At most eight sinks, the library's fanout limit, within
+                60 um.
+==============  ==========================================================
+
+With a skew bound of 0.1 ns the builder balances the whole tree and spends no
+skew on timing. A tree buffer that it leaves across a tier from its driver
+or its loads is moved clear, and the tree stage stops if any clock load
+still lies across a tier. The macros are the earliest sinks on purpose.
+Each macro's clock gate moves up the tree until the macro's clock leads the
+registers' 5th percentile by 0.1 ns, because an SRAM input needs about
+0.3 ns of hold delay at the fast corner when its clock comes with the launch
+registers'. The expected arrivals at the slow corner are about 2.0 ns at the
+macros and 2.1 to 2.5 ns at the registers, so the skew stays near 0.5 ns and
+the insertion delay under 2.6 ns. The run record Clock tree r12 gives the
+measured tree. A hand-built trunk with an H-tree to the taps was tried
+before and came out later than the builder's tree (run record Clock tree
 r5).
 
 Timing margins

@@ -26,7 +26,7 @@ CLOCK_CHECK = python3 scripts/clock_tree_check.py --def $(DEF) --lef $(TECH_LEF)
 
 .PHONY: clock_tree_check clock_slew_check hold_buffers tm2_spacing gds_cells gds_cells_cases port_nets port_nets_case \
         port_load port_load_cases outline_check outline_pending_case pending_cases layout_checks layout_check_cases \
-        unit_report unit_report_case area_classes area_classes_case
+        unit_report unit_report_case area_classes area_classes_case clock_sinks
 
 # Clock insertion and skew in every mode and corner (items insertion and skew)
 clock_tree_check:
@@ -182,6 +182,16 @@ layout_check_cases:
 
 # Placement, wiring and setup slack by unit
 # UNIT_LAYOUT is a final stage folder with the DEF, the database and the slow reading's SPEF.
+# Every clock sink traced to the clock pin (levels, clock gates, path length, leaf buffer), and the
+# clock loads that lie across a macro tier from their drivers
+CLOCK_SINKS_DB ?= $(RELEASE)/lapidary_fxap.odb
+CLOCK_SINKS ?= $(LAYOUT_CHECKS)/clock_sinks
+clock_sinks:
+	mkdir -p $(CLOCK_SINKS)
+	CLOCK_SINKS_DB=$(CLOCK_SINKS_DB) CLOCK_SINKS_OUT=$(CLOCK_SINKS)/sinks.tsv \
+	    $(LAYOUT_CHECK_RUN) scripts/clock_sinks.tcl > $(CLOCK_SINKS)/clock_sinks.log 2>&1; \
+	    status=$$?; grep -E '^clock_sinks:|rror' $(CLOCK_SINKS)/clock_sinks.log; exit $$status
+
 UNIT_LAYOUT ?= $(RELEASE)
 UNIT_SDC ?= constraints/func.sdc
 UNIT_REPORT ?= $(LAYOUT_CHECKS)/units
