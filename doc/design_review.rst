@@ -386,3 +386,32 @@ measurement that is recorded with its run.
      - The floorplan moves the bank 0.39 um so that a Metal2 track runs
        through its pin column, and the mend stage edits no wire.
      - The route stage's marker count (``runs/bank17_pins.rst``).
+   * - R36
+     - The tree builder hung clock branches across the macro tiers, where no
+       wire can run north to south, and the router took them round through
+       the channels: skew 0.792 ns against 0.6 ns on release 2.0, and up to
+       0.8 ns late branches on global routes with a tighter skew bound.
+     - high
+     - Each logic band's sinks hang from a buffer of their own, a tree
+       buffer left across a tier is moved clear, the tree stage stops on any
+       clock load still across a tier, and the skew bound is 0.1 ns.
+     - ``make clock_tree_check`` on the sign-off's extraction and ``make
+       clock_sinks`` (run record Clock tree r12).
+   * - R37
+     - With the macros clocked on time with the registers, every SRAM input
+       needs about 0.3 ns of hold delay at the fast corner, and the hold
+       cells passed 2% of the cell area.
+     - medium
+     - Each macro's clock gate moves up the tree until the macro's clock
+       leads the registers' 5th percentile by 0.1 ns.
+     - ``make hold_buffers`` and the sign-off's slack check in every mode
+       and corner.
+   * - R38
+     - The scan flop carried a Q_N output that no flop uses, 5.4 um2 on
+       each of 17,788 flops, and the routed cells took 65.3% of the area
+       beside the macros against 62 +- 1%.
+     - medium
+     - The scan stage swaps each flop for ``sg13g2_sdfrbpq_1``, the same
+       scan flop without Q_N.
+     - ``make outline_check``, equivalence of the final netlist, scan shift
+       through all 16 chains (run record Area r12).
