@@ -17,21 +17,21 @@ Manhattan length of the path through the tree's cells. Its rows were joined
 with each sink's arrival from the sign-off's slow extraction
 (``sinks.tsv`` of ``make clock_tree_check``):
 
-=====================================  =============  =============
-Sinks                                  r9_route       r11_route
-=====================================  =============  =============
-Tree at the tree stage (builder)       2.149-2.531    1.959-2.346
-Registers, no gate on the path         2.510-2.773    2.245-2.613
-Registers behind a clock gate          2.668-2.827    2.421-2.701
-Bank 11's address registers            2.587-2.793    2.410-2.842
-Macro clock pins (19 macros)           2.346-2.481    2.050-2.314
-Levels to a register / to a macro      13-15 / 12-14  12-13 / 11
-Path length through the tree, mean     5.27 mm        4.61 mm
-Skew (sign-off slow extraction)        0.481          0.792
-=====================================  =============  =============
+=====================================  =============  =============  =============
+Sinks, ns or as given                  r9_route       r11_route      r12_route
+=====================================  =============  =============  =============
+Tree at the tree stage (builder)       2.149-2.531    1.959-2.346    2.010-2.161
+Registers, no gate on the path         2.510-2.773    2.245-2.842    2.151-2.466
+Registers behind a clock gate          2.668-2.827    2.421-2.701    2.197-2.428
+Bank 11's address registers            2.592-2.597    2.486-2.842    2.193-2.223
+Macro clock pins (19 macros)           2.346-2.481    2.050-2.314    1.964-2.289
+Levels to a register / to a macro      13-15 / 12-14  12-13 / 11     11-13 / 10-11
+Path length through the tree, mean     5.27 mm        4.60 mm        4.23 mm
+Skew (sign-off slow extraction)        0.481          0.792          0.502
+=====================================  =============  =============  =============
 
-The macros did not move earlier against the registers. In both trees the
-macros' clock pins come about 0.17 to 0.20 ns before the earliest register,
+The macros did not move earlier against the registers. In ``r9_route`` and
+``r11_route`` the macros' clock pins come about 0.17 to 0.20 ns before the earliest register,
 because the builder balances each macro's clock gate with the registers'
 leaf buffers but not the gate's own delay and the buffer behind it. The
 whole tree of ``r11_route`` is about 0.2 ns shorter, one or two levels
@@ -82,6 +82,8 @@ tD       Band branches, crossing buffers moved, macros   0.500       2.485      
          0.1 ns ahead                                                                      with 9 loads
 tE       tD, a macro gate stays below a full net         -           -           -         stopped at global route
                                                                                            (lanes -0.779 ns)
+tE2      tE, the global-route repair repeated while it   0.511       2.479       1.656%    routed; equal to
+         gains                                                                             ``r12_route``
 =======  ==============================================  ==========  ==========  ========  =========================
 
 Skew and insertion of the routed trials are from the flow's slow
@@ -92,7 +94,9 @@ stage took 1.539 ns. The repair at global route had met the path on its
 estimate (+0.28 ns), and its new buffers' routes then took detours.
 Repeating the pass on ``tE``'s routes gave -0.779, +0.222, +0.203, -0.025
 and -1.120 ns, so the flow now repeats it while it gains and takes back a
-pass that loses.
+pass that loses. On ``tE`` the third pass gained (+0.222 ns), and the
+fresh clone's ``make final`` rebuilt that layout byte for byte as
+``r12_route``.
 
 The tree of r12
 ---------------
@@ -107,7 +111,7 @@ The tree of r12
 * The tree stage stops if any clock load still lies across a tier from its
   driver.
 * The skew bound is 0.1 ns. Under about 0.17 ns the builder balances the
-  whole tree and spends no skew on timing (CTS-0911).
+  whole tree and spends no skew on timing.
 * Each macro's clock gate moves up the tree a level at a time until the
   macro's clock leads the registers' 5th percentile by 0.1 ns, never onto a
   net that is full or that lies across a tier. With the macros on time the
@@ -118,3 +122,27 @@ The tree of r12
 What was not tried: a hand-built trunk (run record Clock tree r5 found the
 builder's tree faster), clock routing on TopMetal1 (the specification's
 limits keep signal routing at or below Metal5), and moving macros.
+
+Result
+------
+
+On ``r12_route`` (whole run ``signoff_r12``, sign-off's extraction) the
+clock of clk reaches its sinks between 1.964 and 2.466 ns at the slow corner
+in func, mbist and shift, a skew of 0.502 ns, and between 2.151 and
+2.466 ns in capture, where the macros get no clock (0.315 ns). At the
+typical corner the skew is 0.278 ns and the insertion 1.563 ns, at the fast
+corner 0.164 and 1.055 ns. The hold cells take 1.656% of the cell area,
+setup is +0.224 ns and hold +0.037 ns, and ``make clock_sinks`` finds no
+clock load across a tier.
+
+The router marker of t6b and t6c
+--------------------------------
+
+The one marker that the mend stage of ``t6b`` and ``t6c`` left was not a
+spacing fault. The router's wiring check on ``t6c``'s mended database finds
+one fault, a loop of Metal1 on the net ``u_memory_banks.g_bank[12].u_bank._0463_``
+at (914.2, 1812.3) um, 32 um south of bank 12's pins, which the router's
+last mending counts as a marker and could not open. The router's own
+design-rule check finds no violation there. It did not recur: ``tD``,
+``tE2`` and ``r12_route`` end with 0 markers at every routed stage, and the
+ECO stage now writes a marker report wherever markers remain.

@@ -42,3 +42,11 @@ ci_r11,2026-12-26,2e24f6d,ci,8,142104,2391200,0.199,0.000,0.042,0,0,clean clone 
 ci_r11_first,2026-12-26,8b75e38,ci,8,142104,2391200,0.199,0.000,0.042,0,0,clean clone with an empty HOME; .ci/run failed after 1498 s: the test top found no rule for the views in the same make run as built_views; every other step passed; fixed in 2e24f6d
 t6b,2026-12-26,753dee5,final,8,,,0.209,0.000,0.041,,1,trial; 753dee5 with uncommitted changes of flow/cts.tcl (up to 3 clock buffers in front of each macro; 38 in all) and flow/eco.tcl (route once more for a marker report); from r11_route's placement; grt -0.103 ns; skew 0.559 ns at slow (flow's SPEF); hold buffers 2.046%; 1 router marker; runs/layout_r11.rst
 t6c,2026-12-26,753dee5,final,8,,,0.092,0.000,0.042,,1,trial; as t6b with 1 clock buffer a macro (19 in all); grt -0.336 ns; skew 0.560 ns at slow (flow's SPEF); hold buffers 1.729%; 1 router marker; runs/layout_r11.rst
+tA,2026-12-26,fa20a46,final,8,,2307966,0.182,0.000,0.036,,0,trial; fa20a46 with the scan flop sg13g2_sdfrbpq_1 and a tree skew bound of 0.1 ns; from r11_route's floorplan at 5 threads; skew 0.658 ns and insertion 3.112 ns at slow (flow's SPEF); hold cells 2.10% at the tree stage; runs/clock_tree_r12.rst
+tB,2026-12-26,fa20a46,grt,8,,,-1.157,-38.073,-0.068,,,trial; tA with the macro clocks 0.1 ns ahead of the registers; stopped at global route on a lane net round a tier; runs/clock_tree_r12.rst
+tC,2026-12-26,fa20a46,grt,8,,,-2.764,-144.100,-0.020,,,trial; tA with placement and tree setup margins of 0.10 ns; stopped at global route on a lane net round a tier; runs/area_r12.rst
+tD,2026-12-26,2fc1edf,final,8,,2275254,0.123,0.000,0.045,,0,trial; band branches and crossing buffers moved; macros 0.1 ns ahead; skew 0.500 ns and insertion 2.485 ns at slow (flow's SPEF); hold 1.641%; sign-off slack only: setup +0.206 ns; one clock buffer with 9 loads; runs/clock_tree_r12.rst
+tE,2026-12-26,3cbd685,grt,8,,,-0.779,-19.951,-0.069,,,trial; tD with no macro gate moved onto a full net; stopped at global route (lanes); runs/clock_tree_r12.rst
+tE2,2026-12-26,f827094,final,8,,2287314,0.229,0.000,0.044,,0,trial; tE with the global-route setup repair repeated while it gains (pass 3 kept: +0.222 ns); skew 0.511 ns at slow (flow's SPEF); sign-off slack only: setup +0.224 ns; equals r12_route
+r12_route,2026-12-26,b8d6412,final,8,141224,2287314,0.229,0.000,0.044,0,0,fresh clone; make final at 6 threads from nothing in 423 s; DEF equals tE2; utilization 62.5%; runs/clock_tree_r12.rst
+signoff_r12,2026-12-26,72b5b47,signoff,8,141224,2287314,0.224,0.000,0.037,0,0,fresh clone; make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12: SIGNOFF PASS (30 passed; frozen levels faults record N/A) and every own check passing; exit 0 after 2543 s; runs/signoff_r12.rst
