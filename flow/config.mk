@@ -40,8 +40,9 @@ export FLOW_SDC ?= constraints/mbist.sdc
 # CORE_UTILIZATION is the routed standard-cell area over the core area beside the macros, fill
 # aside. The floorplan's estimate and the placement check take the synthesized area times
 # CELL_GROWTH, measured on r12_route: 1,728,492 um2 synthesized became 2,275,254 um2 routed, 1.316
-# times as much. Scan flops give 1.18 of it, the reset and scan_enable trees and placement repair
-# most of the rest. (The first routed run at 8 lanes, with the larger scan flop, grew 1.360 times.)
+# times as much. The scan flops add 0.15 of it, the clock tree and the hold cells 0.05, and repair
+# the rest, less the synthesis buffers that the floorplan drops. (The first routed run at 8 lanes,
+# with the larger scan flop, grew 1.360 times.)
 export CORE_UTILIZATION = 0.62
 export CELL_GROWTH = 1.316
 export CORE_ASPECT = 1.6

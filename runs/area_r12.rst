@@ -22,13 +22,14 @@ lockups)
 Setup repair         73,111      124,208     126,897     125,417     +1,208
 (rebuffer)
 Rebuilt logic        42,696      34,390      30,281      24,251      -10,139
-Slew, fanout, cap    137,557     152,572     137,421     145,142     -7,430
+Slew, fanout, cap    138,557     152,572     137,421     145,142     -7,430
 and wire repair,
 fanout trees
 Hold                 37,115      34,804      51,573      37,885      +3,081
 Clock tree           54,359      53,712      65,059      52,244      -1,468
-Port cells, ties,    6,782       9,264       8,345       11,090      +1,826
-gates, sizing
+Port cells, ties,    7,778       9,264       8,347       10,914      +1,650
+gates, sizing,
+diodes
 **Total**            2,263,638   2,391,200   2,307,966   2,287,314   -103,886
 **Utilization**      61.80%      65.29%      63.01%      62.45%      -2.84 points
 ===================  ==========  ==========  ==========  ==========  ===========
@@ -68,5 +69,5 @@ Result
 
 ``r12_route``: 2,287,314 um2 of routed cells, 62.45% of the area beside the
 macros (``make outline_check``), with the die area and aspect as locked. The
-update-phase power is given by the whole run (run record Whole sign-off of
-r12_route) against 139.8 mW on ``r11_route``.
+update-phase power at the typical corner is 138.9 mW in the whole run
+``signoff_r12``, against 139.8 mW on ``r11_route`` in ``signoff_r11``.

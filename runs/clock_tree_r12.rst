@@ -87,7 +87,14 @@ tE2      tE, the global-route repair repeated while it   0.511       2.479      
 =======  ==============================================  ==========  ==========  ========  =========================
 
 Skew and insertion of the routed trials are from the flow's slow
-extraction, func and shift. The trials that stopped at global route did so
+extraction, func and shift. ``make clock_tree_check`` on the tree stage's
+DEF with placement estimates (``ESTIMATE_RC``, func) read ``tA`` at 0.443 ns
+of skew and 3.253 ns of insertion, and the tree of ``r12_route`` at 0.607
+and 3.076 ns: with no routes it sees none of the detours, and its wire
+values overstate the routed insertion by about 0.6 ns. The trials were
+therefore judged on global routes: each tree was routed globally, without
+repair, and read on the routes' parasitics (``tA``: skew 0.909 ns; the
+band tree before the crossing buffer was moved: 0.501 ns; after: 0.323 ns). The trials that stopped at global route did so
 on lane paths with a net that runs round a tier, the same fault as the
 clock's: in ``tE`` an ``sg13g2_inv_4`` drove 0.494 pF there and the next
 stage took 1.539 ns. The repair at global route had met the path on its

@@ -50,3 +50,5 @@ tE,2026-12-26,3cbd685,grt,8,,,-0.779,-19.951,-0.069,,,trial; tD with no macro ga
 tE2,2026-12-26,f827094,final,8,,2287314,0.229,0.000,0.044,,0,trial; tE with the global-route setup repair repeated while it gains (pass 3 kept: +0.222 ns); skew 0.511 ns at slow (flow's SPEF); sign-off slack only: setup +0.224 ns; equals r12_route
 r12_route,2026-12-26,b8d6412,final,8,141224,2287314,0.229,0.000,0.044,0,0,fresh clone; make final at 6 threads from nothing in 423 s; DEF equals tE2; utilization 62.5%; runs/clock_tree_r12.rst
 signoff_r12,2026-12-26,72b5b47,signoff,8,141224,2287314,0.224,0.000,0.037,0,0,fresh clone; make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12: SIGNOFF PASS (30 passed; frozen levels faults record N/A) and every own check passing; exit 0 after 2543 s; runs/signoff_r12.rst
+ci_r12,2026-12-26,ec5ca67,ci,8,141224,2287314,0.229,0.000,0.044,0,0,clean clone with an empty HOME; .ci/run passed in 1098 s (18 min 18 s): model tests 22 s; function checks beside synthesis layout and early check 768 s; checks of the routed layout 242 s; views 64 s; final DEF equals r12_route
+release_r12,2026-12-26,ec5ca67,signoff,8,141224,2287314,0.224,0.000,0.037,0,0,fresh clone; signoff --release whole on signoff/lapidary_fxap.toml beside a CI run: SIGNOFF PASS (31 passed; frozen levels faults N/A) in 2726 s; record 25 of 25 within tolerance; runs/signoff_r12.rst

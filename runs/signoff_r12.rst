@@ -101,3 +101,17 @@ top_views           pass    40       224 block pins connected, 0 router violatio
 ==================  ======  =======  ==============================================================
 
 ``signoff/pending`` holds no row, so no own check is held open.
+
+Release check
+-------------
+
+Run ``release_r12``: ``signoff run signoff/lapidary_fxap.toml --release -j 8``
+in the same clone on the same files at commit ec5ca67, which adds the
+recorded figures, started at 14:04:11 beside a clean-clone CI run and ended
+at 14:49:37 (2,726 s) with::
+
+    SIGNOFF PASS lapidary_fxap: 31 passed; not applicable: frozen, levels, faults
+
+Its record check found each of the 25 figures of ``runs/signoff.csv``
+within its tolerance. The release check runs the sign-off's own checks
+only; the project's own checks are those of the whole run above.
