@@ -143,6 +143,7 @@ module axi_slave #(
     logic        read_turn;
     logic        read_turn_set;
     logic        read_start;
+    logic        read_passes;
 
     logic [23:0] regularization_x;
     logic [8:0]  model_addr;
@@ -328,8 +329,13 @@ module axi_slave #(
     end
 
     // Start a read once no write is waiting
-    assign read_start = ar_full && !axi_rvalid && read_state == READ_IDLE && !write_busy &&
-                        !(read_word == ADDR_MEM_DATA_LO && mem_read_ack);
+    // A model write held for the model bank does not hold the reads back,
+    // except those of MODEL_ADDR, which the write increments, and of
+    // MEM_DATA_LO, which may fetch the word being written.
+    assign read_passes = write_state == WRITE_MODEL &&
+                         read_word != ADDR_MODEL_ADDR && read_word != ADDR_MEM_DATA_LO;
+    assign read_start  = ar_full && !axi_rvalid && read_state == READ_IDLE && (!write_busy || read_passes) &&
+                         !(read_word == ADDR_MEM_DATA_LO && mem_read_ack);
 
     // Select the read value
     always_comb begin

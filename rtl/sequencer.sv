@@ -912,8 +912,14 @@ module sequencer #(
     assign clear_addr          = count[8:0];
 
     // Time the phases
+    // The timers stop at 65,535, and a counter loaded from a stopped timer
+    // holds 65,535 rather than wrapping to 0.
     logic phase_changed;
     phase_t phase_last;
+
+    function automatic logic [15:0] held_count(input logic [15:0] timer);
+        return (timer == 16'hFFFF) ? 16'hFFFF : timer + 16'd1;
+    endfunction
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -941,13 +947,13 @@ module sequencer #(
 
             if (phase == PHASE_FILTERX && phase_last == PHASE_FILTERX && filterx_step == FILTERX_TAIL
                 && count == 10'(TAIL_LENGTH - 1)) begin
-                cycles_filterx <= phase_timer + 16'd1;
+                cycles_filterx <= held_count(phase_timer);
             end
             if (phase == PHASE_GRAM && gram_issued && deltas_taken == 4'd8) begin
-                cycles_gram <= phase_timer + 16'd1;
+                cycles_gram <= held_count(phase_timer);
             end
             if (phase == PHASE_UPDATE && update_step == UPDATE_FLUSH && count == 10'(FLUSH_LENGTH - 1)) begin
-                cycles_update <= phase_timer + 16'd1;
+                cycles_update <= held_count(phase_timer);
             end
 
             if (channel0_accepted) begin
@@ -956,7 +962,7 @@ module sequencer #(
                 sample_timer <= sample_timer + 16'd1;
             end
             if (phase == PHASE_UPDATE && update_step == UPDATE_FLUSH && count == 10'(FLUSH_LENGTH - 1)) begin
-                cycles_sample <= sample_timer + 16'd1;
+                cycles_sample <= held_count(sample_timer);
             end
 
             if (channel5_accepted) begin
@@ -966,7 +972,10 @@ module sequencer #(
                 if (output_timer != 16'hFFFF) begin
                     output_timer <= output_timer + 16'd1;
                 end
-                if (output_timing && antinoise_valid) begin
+                // A word offered while the phase still waits in PHASE_RECEIVE is the
+                // previous sample's, held at the port; the sample's own output
+                // phase starts only once the buffer is empty.
+                if (output_timing && antinoise_valid && phase != PHASE_RECEIVE) begin
                     output_timing <= 1'b0;
                     cycles_output <= output_timer;
                 end

@@ -145,10 +145,15 @@ module tap_ctrl (
     end
 
     // Update the MBIST control register on the falling edge
-    // The mode constraints find the START register by its name, which holds
-    // both tap and mbist_start whether or not this unit is flattened.
+    // Test-Logic-Reset clears it however the state is reached, as tap_trst_n
+    // does, so a running test is aborted as when START falls. The mode
+    // constraints find the START register by its name, which holds both tap
+    // and mbist_start whether or not this unit is flattened.
     always_ff @(negedge tck or negedge trst_n) begin
         if (!trst_n) begin
+            tap_mbist_start   <= 1'b0;
+            mbist_fail_inject <= 1'b0;
+        end else if (state == TEST_LOGIC_RESET) begin
             tap_mbist_start   <= 1'b0;
             mbist_fail_inject <= 1'b0;
         end else if (state == UPDATE_DR && instruction == MBIST_CTRL) begin
