@@ -140,7 +140,7 @@ SIGNOFF_CONFIG ?= signoff/lapidary_fxap.toml
 # SIGNOFF_ARGS adds options to the whole run, such as --record
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check outline_check clock_tree_check clock_slew_check hold_buffers tm2_spacing gds_cells \
-              port_nets port_load scan_shift reset_xcheck mbist_tap_gate equiv top_views
+              port_nets port_load routed_result scan_shift reset_xcheck mbist_tap_gate equiv top_views
 signoff: $(RELEASE)/lapidary_fxap.odb built_views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
@@ -161,7 +161,8 @@ CI_JOBS := 4
 CI_FUNCTION := lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage
 CI_CHECKS := check outline_check outline_pending_case pending_cases hold_buffers tm2_spacing gds_cells gds_cells_cases \
              port_nets port_nets_case port_load port_load_cases area_classes_case layout_check_cases equiv equiv_bad \
-             scan_shift reset_xcheck mbist_tap_gate gate_faults sram_power sram_power_cases built_views
+             scan_shift reset_xcheck mbist_tap_gate gate_faults sram_power sram_power_cases routed_result \
+             routed_result_cases built_views
 # These read the built views, which make only finds once they exist
 CI_VIEW_CHECKS := views_faults top_views top_views_cases
 ci_time = start=$$(date +%s); $(1) || status=1; echo "ci: $(2) took $$(( $$(date +%s) - start )) s"

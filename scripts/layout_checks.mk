@@ -26,7 +26,7 @@ CLOCK_CHECK = python3 scripts/clock_tree_check.py --def $(DEF) --lef $(TECH_LEF)
 
 .PHONY: clock_tree_check clock_slew_check hold_buffers tm2_spacing gds_cells gds_cells_cases port_nets port_nets_case \
         port_load port_load_cases outline_check outline_pending_case pending_cases layout_checks layout_check_cases \
-        unit_report unit_report_case area_classes area_classes_case clock_sinks
+        unit_report unit_report_case area_classes area_classes_case clock_sinks routed_result routed_result_cases
 
 # Clock insertion and skew in every mode and corner (items insertion and skew)
 clock_tree_check:
@@ -256,3 +256,51 @@ area_classes_case:
 	sed 's/^    - hold3 /    hold3 /' $(AREA_CASE)/small.def > $(AREA_CASES)/unparsed.def
 	$(call area_case,unparsed,2,--def final=$(AREA_CASES)/unparsed.def,unparsed.def:18: unparsed component)
 	$(call area_case,missing,2,--def final=$(AREA_CASES)/missing.def,cannot read DEF $(AREA_CASES)/missing.def)
+
+# Router markers and slack of the routed layout on the flow's readings
+# The layout keeps the markers that the last routing stage's mending left. Setup and hold are timed
+# in every mode at the slow and fast readings that the final stage wrote. Items markers and
+# MODE_CORNER_setup or _hold; a failed item passes only under its row in signoff/pending.
+ROUTED_STAGE ?= mend
+ROUTED_LOG ?= $(BUILD)/$(ROUTED_STAGE)/$(ROUTED_STAGE).log
+ROUTED_READINGS ?= $(RELEASE)
+ROUTED_JOBS ?= 4
+ROUTED_OUT ?= $(LAYOUT_CHECKS)/routed
+ROUTED_RESULT = python3 scripts/routed_result.py --def $(DEF) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+    --tool '$(LAYOUT_CHECK_RUN)' --jobs $(ROUTED_JOBS)
+routed_result:
+	$(ROUTED_RESULT) --stage-log $(ROUTED_STAGE)=$(ROUTED_LOG) \
+	    $(foreach mode,$(CHECK_MODES),--mode $(mode)=constraints/$(mode).sdc) \
+	    --lib slow $(SLOW_LIBS) --lib fast $(FAST_LIBS) \
+	    --spef slow=$(ROUTED_READINGS)/lapidary_fxap_slow.spef --spef fast=$(ROUTED_READINGS)/lapidary_fxap_fast.spef \
+	    --out $(ROUTED_OUT) --pending $(PENDING) --pending-key $@
+
+# The same check on bad inputs (it must fail on each, and pass under a row)
+# The layout is the released one: a last-stage log that leaves one marker, as trials t6b and t6c
+# routed; func with 1 ns more setup and 0.3 ns more hold uncertainty; a log without the count.
+ROUTED_CASES = $(LAYOUT_CHECKS)/routed_cases
+routed_case = $(ROUTED_RESULT) $(3) --out $(ROUTED_CASES)/$(1) > $(ROUTED_CASES)/$(1).rpt 2>&1; status=$$?; \
+    tail -3 $(ROUTED_CASES)/$(1).rpt; \
+    if [ $$status -eq $(2) ] && grep -qF '$(4)' $(ROUTED_CASES)/$(1).rpt; then \
+        echo "routed_result_cases: $(1) gives exit code $(2) and the expected line"; \
+    else echo "routed_result_cases: $(1) exited with $$status, without the expected line"; exit 1; fi
+ROUTED_FUNC_SLOW = --lib slow $(SLOW_LIBS) --spef slow=$(ROUTED_READINGS)/lapidary_fxap_slow.spef
+ROUTED_FUNC_FAST = --lib fast $(FAST_LIBS) --spef fast=$(ROUTED_READINGS)/lapidary_fxap_fast.spef
+routed_result_cases:
+	rm -rf $(ROUTED_CASES)
+	mkdir -p $(ROUTED_CASES)
+	python3 tests/cases/layout/routed_inputs.py markers --stage mend --markers 1 --out $(ROUTED_CASES)/mend.log
+	: > $(ROUTED_CASES)/no_rows.pending
+	$(call routed_case,marker,1,--stage-log mend=$(ROUTED_CASES)/mend.log --mode func=constraints/func.sdc \
+	    $(ROUTED_FUNC_SLOW) --pending $(ROUTED_CASES)/no_rows.pending,FAILED 1: 1 router markers left by mend)
+	echo "routed_result  markers one marker held open by this case" > $(ROUTED_CASES)/marker_row.pending
+	$(call routed_case,marker_row,0,--stage-log mend=$(ROUTED_CASES)/mend.log --mode func=constraints/func.sdc \
+	    $(ROUTED_FUNC_SLOW) --pending $(ROUTED_CASES)/marker_row.pending,open 1: 1 router markers left by mend)
+	python3 tests/cases/layout/routed_inputs.py tight --mode-sdc constraints/func.sdc \
+	    --constraints constraints/lapidary_fxap.sdc --out $(ROUTED_CASES)/tight.sdc
+	$(call routed_case,tight,1,--stage-log $(ROUTED_STAGE)=$(ROUTED_LOG) --mode func=$(ROUTED_CASES)/tight.sdc \
+	    $(ROUTED_FUNC_SLOW) $(ROUTED_FUNC_FAST) --pending $(ROUTED_CASES)/no_rows.pending,func slow setup -)
+	grep -qF 'func fast hold -' $(ROUTED_CASES)/tight.rpt || { echo "routed_result_cases: tight gives no negative hold"; exit 1; }
+	grep -v 'markers left after mending' $(ROUTED_LOG) > $(ROUTED_CASES)/no_count.log
+	$(call routed_case,no_count,2,--stage-log $(ROUTED_STAGE)=$(ROUTED_CASES)/no_count.log \
+	    --mode func=constraints/func.sdc $(ROUTED_FUNC_SLOW) --pending $(ROUTED_CASES)/no_rows.pending,holds no line)
