@@ -69,13 +69,13 @@ set_load 0.020 [get_ports {antinoise_data[0] antinoise_data[1] antinoise_data[2]
     scan_out[14] scan_out[15] tap_tdo}]
 
 # Port budgets
-set_input_delay -clock tck -max 20.6122 [get_ports {tap_tdi tap_tms tap_trst_n}]
-set_input_delay -clock tck -min 0.2323 [get_ports {tap_tdi tap_tms tap_trst_n}]
-set_output_delay -clock tck -max 19.4150 [get_ports {tap_tdo}]
-set_output_delay -clock tck -min -0.2437 [get_ports {tap_tdo}]
+set_input_delay -clock tck -max 20.7222 [get_ports {tap_tdi tap_tms tap_trst_n}]
+set_input_delay -clock tck -min 0.2764 [get_ports {tap_tdi tap_tms tap_trst_n}]
+set_output_delay -clock tck -max 19.3040 [get_ports {tap_tdo}]
+set_output_delay -clock tck -min -0.2974 [get_ports {tap_tdo}]
 
 # Every port but the TAP's and the resets on the test clock
-set_input_delay -clock clk -max 18.2628 [get_ports {antinoise_ready axi_araddr[0] \
+set_input_delay -clock clk -max 18.6914 [get_ports {antinoise_ready axi_araddr[0] \
     axi_araddr[1] axi_araddr[2] axi_araddr[3] axi_araddr[4] axi_araddr[5] axi_araddr[6] \
     axi_araddr[7] axi_araddr[8] axi_araddr[9] axi_araddr[10] axi_araddr[11] axi_araddr[12] \
     axi_araddr[13] axi_araddr[14] axi_araddr[15] axi_arvalid axi_awaddr[0] axi_awaddr[1] \
@@ -96,7 +96,7 @@ set_input_delay -clock clk -max 18.2628 [get_ports {antinoise_ready axi_araddr[0
     scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] \
     scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] \
     scan_mode}]
-set_input_delay -clock clk -min 0.9037 [get_ports {antinoise_ready axi_araddr[0] \
+set_input_delay -clock clk -min 1.0882 [get_ports {antinoise_ready axi_araddr[0] \
     axi_araddr[1] axi_araddr[2] axi_araddr[3] axi_araddr[4] axi_araddr[5] axi_araddr[6] \
     axi_araddr[7] axi_araddr[8] axi_araddr[9] axi_araddr[10] axi_araddr[11] axi_araddr[12] \
     axi_araddr[13] axi_araddr[14] axi_araddr[15] axi_arvalid axi_awaddr[0] axi_awaddr[1] \
@@ -117,7 +117,7 @@ set_input_delay -clock clk -min 0.9037 [get_ports {antinoise_ready axi_araddr[0]
     scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] \
     scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] \
     scan_mode}]
-set_output_delay -clock clk -max 13.8992 [get_ports {antinoise_data[0] antinoise_data[1] \
+set_output_delay -clock clk -max 13.4633 [get_ports {antinoise_data[0] antinoise_data[1] \
     antinoise_data[2] antinoise_data[3] antinoise_data[4] antinoise_data[5] antinoise_data[6] \
     antinoise_data[7] antinoise_data[8] antinoise_data[9] antinoise_data[10] antinoise_data[11] \
     antinoise_data[12] antinoise_data[13] antinoise_data[14] antinoise_data[15] antinoise_data[16] \
@@ -133,7 +133,7 @@ set_output_delay -clock clk -max 13.8992 [get_ports {antinoise_data[0] antinoise
     axi_rvalid axi_wready sample_ready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] \
     scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] \
     scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_output_delay -clock clk -min -0.9742 [get_ports {antinoise_data[0] antinoise_data[1] \
+set_output_delay -clock clk -min -1.1801 [get_ports {antinoise_data[0] antinoise_data[1] \
     antinoise_data[2] antinoise_data[3] antinoise_data[4] antinoise_data[5] antinoise_data[6] \
     antinoise_data[7] antinoise_data[8] antinoise_data[9] antinoise_data[10] antinoise_data[11] \
     antinoise_data[12] antinoise_data[13] antinoise_data[14] antinoise_data[15] antinoise_data[16] \

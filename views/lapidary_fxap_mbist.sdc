@@ -77,27 +77,27 @@ set_load 0.020 [get_ports {antinoise_data[0] antinoise_data[1] antinoise_data[2]
     scan_out[14] scan_out[15] tap_tdo}]
 
 # Port budgets
-set_input_delay -clock tck -max 20.6122 [get_ports {tap_tdi tap_tms tap_trst_n}]
-set_input_delay -clock tck -min 0.2323 [get_ports {tap_tdi tap_tms tap_trst_n}]
-set_output_delay -clock tck -max 19.4150 [get_ports {tap_tdo}]
-set_output_delay -clock tck -min -0.2437 [get_ports {tap_tdo}]
+set_input_delay -clock tck -max 20.7222 [get_ports {tap_tdi tap_tms tap_trst_n}]
+set_input_delay -clock tck -min 0.2764 [get_ports {tap_tdi tap_tms tap_trst_n}]
+set_output_delay -clock tck -max 19.3040 [get_ports {tap_tdo}]
+set_output_delay -clock tck -min -0.2974 [get_ports {tap_tdo}]
 
 # Streams and clock phase
-set_input_delay -clock clk -max 5.3632 [get_ports {antinoise_ready clock_phase \
+set_input_delay -clock clk -max 5.7916 [get_ports {antinoise_ready clock_phase \
     sample_data[0] sample_data[1] sample_data[2] sample_data[3] sample_data[4] sample_data[5] \
     sample_data[6] sample_data[7] sample_data[8] sample_data[9] sample_data[10] sample_data[11] \
     sample_data[12] sample_data[13] sample_data[14] sample_data[15] sample_data[16] sample_data[17] \
     sample_data[18] sample_data[19] sample_data[20] sample_data[21] sample_data[22] sample_data[23] \
     sample_data[24] sample_data[25] sample_data[26] sample_data[27] sample_data[28] sample_data[29] \
     sample_data[30] sample_data[31] sample_valid}]
-set_input_delay -clock clk -min 0.9041 [get_ports {antinoise_ready clock_phase \
+set_input_delay -clock clk -min 1.0884 [get_ports {antinoise_ready clock_phase \
     sample_data[0] sample_data[1] sample_data[2] sample_data[3] sample_data[4] sample_data[5] \
     sample_data[6] sample_data[7] sample_data[8] sample_data[9] sample_data[10] sample_data[11] \
     sample_data[12] sample_data[13] sample_data[14] sample_data[15] sample_data[16] sample_data[17] \
     sample_data[18] sample_data[19] sample_data[20] sample_data[21] sample_data[22] sample_data[23] \
     sample_data[24] sample_data[25] sample_data[26] sample_data[27] sample_data[28] sample_data[29] \
     sample_data[30] sample_data[31] sample_valid}]
-set_output_delay -clock clk -max 1.3988 [get_ports {antinoise_data[0] antinoise_data[1] \
+set_output_delay -clock clk -max 1.0110 [get_ports {antinoise_data[0] antinoise_data[1] \
     antinoise_data[2] antinoise_data[3] antinoise_data[4] antinoise_data[5] antinoise_data[6] \
     antinoise_data[7] antinoise_data[8] antinoise_data[9] antinoise_data[10] antinoise_data[11] \
     antinoise_data[12] antinoise_data[13] antinoise_data[14] antinoise_data[15] antinoise_data[16] \
@@ -105,7 +105,7 @@ set_output_delay -clock clk -max 1.3988 [get_ports {antinoise_data[0] antinoise_
     antinoise_data[22] antinoise_data[23] antinoise_data[24] antinoise_data[25] antinoise_data[26] \
     antinoise_data[27] antinoise_data[28] antinoise_data[29] antinoise_data[30] antinoise_data[31] \
     antinoise_valid sample_ready}]
-set_output_delay -clock clk -min -0.9746 [get_ports {antinoise_data[0] antinoise_data[1] \
+set_output_delay -clock clk -min -1.1374 [get_ports {antinoise_data[0] antinoise_data[1] \
     antinoise_data[2] antinoise_data[3] antinoise_data[4] antinoise_data[5] antinoise_data[6] \
     antinoise_data[7] antinoise_data[8] antinoise_data[9] antinoise_data[10] antinoise_data[11] \
     antinoise_data[12] antinoise_data[13] antinoise_data[14] antinoise_data[15] antinoise_data[16] \
@@ -124,7 +124,7 @@ set_max_delay 7.7505 -ignore_clock_latency -from [get_ports {scan_enable scan_in
     scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 
 # AXI
-set_input_delay -clock axi_clk -max 7.9063 [get_ports {axi_araddr[0] axi_araddr[1] \
+set_input_delay -clock axi_clk -max 7.7785 [get_ports {axi_araddr[0] axi_araddr[1] \
     axi_araddr[2] axi_araddr[3] axi_araddr[4] axi_araddr[5] axi_araddr[6] axi_araddr[7] \
     axi_araddr[8] axi_araddr[9] axi_araddr[10] axi_araddr[11] axi_araddr[12] axi_araddr[13] \
     axi_araddr[14] axi_araddr[15] axi_arvalid axi_awaddr[0] axi_awaddr[1] axi_awaddr[2] \
@@ -137,7 +137,7 @@ set_input_delay -clock axi_clk -max 7.9063 [get_ports {axi_araddr[0] axi_araddr[
     axi_wdata[22] axi_wdata[23] axi_wdata[24] axi_wdata[25] axi_wdata[26] axi_wdata[27] \
     axi_wdata[28] axi_wdata[29] axi_wdata[30] axi_wdata[31] axi_wstrb[0] axi_wstrb[1] axi_wstrb[2] \
     axi_wstrb[3] axi_wvalid}]
-set_input_delay -clock axi_clk -min 0.2662 [get_ports {axi_araddr[0] axi_araddr[1] \
+set_input_delay -clock axi_clk -min 0.1818 [get_ports {axi_araddr[0] axi_araddr[1] \
     axi_araddr[2] axi_araddr[3] axi_araddr[4] axi_araddr[5] axi_araddr[6] axi_araddr[7] \
     axi_araddr[8] axi_araddr[9] axi_araddr[10] axi_araddr[11] axi_araddr[12] axi_araddr[13] \
     axi_araddr[14] axi_araddr[15] axi_arvalid axi_awaddr[0] axi_awaddr[1] axi_awaddr[2] \
@@ -150,14 +150,14 @@ set_input_delay -clock axi_clk -min 0.2662 [get_ports {axi_araddr[0] axi_araddr[
     axi_wdata[22] axi_wdata[23] axi_wdata[24] axi_wdata[25] axi_wdata[26] axi_wdata[27] \
     axi_wdata[28] axi_wdata[29] axi_wdata[30] axi_wdata[31] axi_wstrb[0] axi_wstrb[1] axi_wstrb[2] \
     axi_wstrb[3] axi_wvalid}]
-set_output_delay -clock axi_clk -max 5.3883 [get_ports {axi_arready axi_awready \
+set_output_delay -clock axi_clk -max 5.5569 [get_ports {axi_arready axi_awready \
     axi_bresp[0] axi_bresp[1] axi_bvalid axi_rdata[0] axi_rdata[1] axi_rdata[2] axi_rdata[3] \
     axi_rdata[4] axi_rdata[5] axi_rdata[6] axi_rdata[7] axi_rdata[8] axi_rdata[9] axi_rdata[10] \
     axi_rdata[11] axi_rdata[12] axi_rdata[13] axi_rdata[14] axi_rdata[15] axi_rdata[16] \
     axi_rdata[17] axi_rdata[18] axi_rdata[19] axi_rdata[20] axi_rdata[21] axi_rdata[22] \
     axi_rdata[23] axi_rdata[24] axi_rdata[25] axi_rdata[26] axi_rdata[27] axi_rdata[28] \
     axi_rdata[29] axi_rdata[30] axi_rdata[31] axi_rresp[0] axi_rresp[1] axi_rvalid axi_wready}]
-set_output_delay -clock axi_clk -min -0.3439 [get_ports {axi_arready axi_awready \
+set_output_delay -clock axi_clk -min -0.2878 [get_ports {axi_arready axi_awready \
     axi_bresp[0] axi_bresp[1] axi_bvalid axi_rdata[0] axi_rdata[1] axi_rdata[2] axi_rdata[3] \
     axi_rdata[4] axi_rdata[5] axi_rdata[6] axi_rdata[7] axi_rdata[8] axi_rdata[9] axi_rdata[10] \
     axi_rdata[11] axi_rdata[12] axi_rdata[13] axi_rdata[14] axi_rdata[15] axi_rdata[16] \
