@@ -142,15 +142,17 @@ rst_n       All clk and axi_clk logic outside the TAP    4 clk cycles (31 ns)   
 tap_trst_n  The TAP, MBIST control and status copy       1 tck cycle (50 ns)     Asynchronous
 ==========  ===========================================  ======================  ==============================
 
-Both are active low and asserted asynchronously. The first AXI transfer is
-taken on the second axi_clk edge after rst_n rises, or the third when
-rst_n rises in a cycle in which clock_phase is high. After rst_n the block
-clears all 19 memories in 512 clk cycles with sample_ready low, and
-MODELS_VALID reads 0 until you reload the models (the interface
-description, section Loading the models). The TAP also reaches
-Test-Logic-Reset after five tck cycles with tap_tms high. In shift and
-capture, scan_mode bypasses the synchronizer and rst_n drives every
-register's reset directly, so hold it still around the capture edge.
+Both are active low and asserted asynchronously. The first read is taken on
+the second axi_clk edge after rst_n rises, or the third when rst_n rises in
+a cycle in which clock_phase is high. A write, whose ready is registered, is
+taken one axi_clk edge later. After rst_n the block clears all 19 memories
+in 512 clk cycles with sample_ready low, and MODELS_VALID reads 0 until you
+reload the models (the interface description, section Loading the models).
+The TAP also reaches Test-Logic-Reset after five tck cycles with tap_tms
+high. Test-Logic-Reset, however it is reached, clears MBIST_CTRL, so a
+running memory test is aborted as when START falls. In shift and capture,
+scan_mode bypasses the synchronizer and rst_n drives every register's reset
+directly, so hold it still around the capture edge.
 
 Time rst_n for setup only, in every mode. The timing models carry a setup
 arc from rst_n to clk and no removal arc, so drop the removal check
@@ -254,8 +256,9 @@ Code    Instruction   Bits  Data register
    At DONE every PASS bit must be 0.
 7. Write MBIST_CTRL to 0 and reload the models.
 
-The rise of START clears the status copy. The sequencer grants the test
-between control samples, and sample_ready stays low from the request until
+Only tap_trst_n and the rise of START clear the status copy. The sequencer
+grants the test between control samples, and sample_ready stays low from
+the request, or from channel 13 of a control sample already begun, until
 the memory clear after the test. The test ends with that clear and marks the
 models invalid, so the output stays silent until you reload them. The
 specification allows 50,000 clk cycles for the whole run.

@@ -69,12 +69,15 @@ Anti-noise out         15:0      Sample, two's complement
 
 Each control sample takes channels 0 to 13 in order and sends four words,
 speakers 0 to 3 in order. The first anti-noise word is offered within 100
-clk cycles of the acceptance of channel 5. sample_ready is low:
+clk cycles of the acceptance of channel 5, or of the taking of the previous
+sample's last word if that comes later. sample_ready is low:
 
 * while rst_n is asserted or synchronized, and during the memory clear,
 * from the acceptance of channel 13 until the control sample's update has
   ended,
-* from an MBIST request until the memory clear after the test has ended,
+* from an MBIST request, or from channel 13 of a control sample whose
+  channel 0 was accepted before the request, until the memory clear after
+  the test has ended,
 * while a MEM_DATA_LO read is served between control samples or at the end
   of an update (see the same-resource rules below).
 
@@ -99,12 +102,17 @@ Address   Name                Access  Reset       Function
 0x0004    CONFIG              RO      \-          Bits 7:0 LANES, bits 15:8 the number of macros (19)
 0x0008    CONTROL             RW      0           Bit 0 MODELS_VALID. Write 1 after loading the models.
                                                   Cleared by the memory clear after rst_n and after MBIST.
-0x000C    STATUS              RO      \-          Bit 0 busy with a control sample, bit 1 memory clear
-                                                  running, bit 2 MBIST requested or running, bit 3
+0x000C    STATUS              RO      \-          Bit 0 busy with a control sample, from the acceptance
+                                                  of channel 0 until the update has ended, bit 1 memory
+                                                  clear running, bit 2 MBIST requested or running, bit 3
                                                   MODELS_VALID, bit 4 a model write is waiting, bits 31:16
                                                   control samples completed since the last clear (wraps)
-0x0010    STEP_SIZE           RW      0           Bits 15:0, ``mu``; the step size is ``mu / 2^16``
+0x0010    STEP_SIZE           RW      0           Bits 15:0, ``mu``; the step size is ``mu / 2^16``.
+                                                  Read once, at the start of each solve phase. In the
+                                                  reference model the update converges for ``mu`` up
+                                                  to about 2,048 and diverges from 4,096.
 0x0014    REGULARIZATION      RW      4096        Bits 23:0, ``delta``. A value below 64 is stored as 64.
+                                                  Read once, at the start of each solve phase.
 0x0018    MODEL_ADDR          RW      0           Bits 8:0, model bank word for the next model write
 0x001C    MODEL_DATA_LO       RW      0           Bits 31:0 of the next model word
 0x0020    MODEL_DATA_HI       RW      0           Bits 63:32. A write stores the word at MODEL_ADDR and
@@ -123,12 +131,13 @@ Address   Name                Access  Reset       Function
 0x0048    CYCLES_GRAM         RO      0           Last Gram phase
 0x004C    CYCLES_SOLVE        RO      0           Last solve phase
 0x0050    CYCLES_UPDATE       RO      0           Last update phase
-0x0054    CYCLES_OUTPUT       RO      0           Last output phase, channel 5 to the first word offered
+0x0054    CYCLES_OUTPUT       RO      0           Last output phase, channel 5 to the sample's own first
+                                                  word offered
 ========  ==================  ======  ==========  ===========================================================
 
 The cycle counters are 16 bits and hold the clk cycles of the last completed
-phase. They let you check the schedule in the design plan on a running
-block.
+phase. A phase longer than 65,535 cycles reads 65,535. They let you check
+the schedule in the design plan on a running block.
 
 Loading the models
 ~~~~~~~~~~~~~~~~~~
@@ -138,22 +147,25 @@ MODEL_DATA_HI for each of the 512 words in order, and write 1 to CONTROL.
 While MODELS_VALID is 0 the weights are held at zero and the output is
 silent from the next control sample on. A model write is held, with
 axi_bvalid low, while the filtered-x phase reads the model bank, during the
-memory clear and during MBIST, and is then completed. So a filtered-x phase
-never sees a half-written word, though it can see a mix of old and new
-words if you leave MODELS_VALID set while loading.
+memory clear and during MBIST, from its request, and is then completed. So
+a filtered-x phase never sees a half-written word, though it can see a mix
+of old and new words if you leave MODELS_VALID set while loading.
 
 Reading the memories
 ~~~~~~~~~~~~~~~~~~~~
 
 A MEM_DATA_LO read is answered when no control sample is being processed
-and neither the clear nor MBIST is running. axi_rvalid stays low until then,
-up to one control sample. Writes offered after the read address wait for
-the read data too, so a write can also be held for up to one control
-sample. The Gram bank (18) is an exception: it holds its
-final values for the control sample once the solve has ended, so a read of
-it is also answered during the update phase. Issue the Gram reads right
-after channel 13 to compare every entry with a model while the update runs,
-which leaves the short gap between control samples at 8 lanes free.
+and neither the clear nor MBIST is running. A read taken after channel 0 of
+a control sample has been accepted waits until that sample's update has
+ended, however long the DSP takes over channels 1 to 13, and writes offered
+after the read address wait for the read data too. The Gram bank (18) is an
+exception: it holds its final values for the control sample once the solve
+has ended, so a read of it is also answered during the update phase.
+Between control samples and during the update, words 64 to 175 hold the
+``H`` rows that the last solve used, ``g32(G(n - i))`` for ``i`` = 1 to 7,
+where ``n`` is the sample of that solve. Issue the Gram reads right after
+channel 13 to compare every entry with a model while the update runs, which
+leaves the short gap between control samples at 8 lanes free.
 
 Same-resource rules
 ~~~~~~~~~~~~~~~~~~~
@@ -170,8 +182,11 @@ AXI read while writes keep being offered             At most one write response,
                                                      handshakes. It answers the write already taken,
                                                      or else one offered with the read address. Writes
                                                      offered later wait for the read data.
-AXI model write while the filtered-x reads the       The write waits until the phase ends.
-model bank
+AXI model write during the filtered-x phase          The write waits until the phase ends, since the
+                                                     phase reads the model bank.
+AXI read while a model write is held                 The read is answered at once, and STATUS bit 4
+                                                     reads 1. A read of MODEL_ADDR or MEM_DATA_LO waits
+                                                     for the write's response.
 MEM_DATA_LO read during a control sample             The read waits until the sample has been processed,
                                                      or for the Gram bank until the update phase. Once
                                                      the memory is free, at most one write response
@@ -187,13 +202,21 @@ MEM_DATA_LO read and channel 0 of the next sample    The read is served first. s
                                                      5 clk cycles. A word waits for one read at most.
 Stream words during rst_n, the clear or MBIST        Not accepted; they wait.
 MBIST request during a control sample                Granted after that sample's update. No new sample is
-                                                     started in between.
+                                                     started in between. A sample whose channel 0 was
+                                                     accepted before the request still takes its channels
+                                                     1 to 13, and sample_ready is low from its channel 13
+                                                     until the clear after the test.
+START cleared or Test-Logic-Reset before the grant   The test does not run. The request is still granted
+                                                     after the sample in progress, and the memory clear
+                                                     then runs and marks the models invalid.
 rst_n during MBIST                                   The test is aborted; the start bit does not restart
                                                      it. The status copy in the TAP is kept.
 rst_n during a TAP status read                       The TAP's copy is unchanged, or reads as not passed
                                                      if the copy was being taken. A failure never reads as
                                                      a pass.
-tap_trst_n during MBIST                              The test is aborted and the memories are cleared.
+Test-Logic-Reset during MBIST                        The test is aborted as when START falls, and the
+                                                     memories are cleared, whether tap_trst_n or tap_tms
+                                                     took the TAP there.
 ===================================================  ====================================================
 
 Test access port
@@ -218,6 +241,8 @@ Code        Instruction     Bits  Data register
 To test the memories, load MBIST_CTRL with START set, then poll MBIST_STATUS
 until DONE is 1. Clear START before the next test. The status copy is taken
 when the test ends and kept until tap_trst_n or the next rise of START.
+Test-Logic-Reset, reached with tap_trst_n or with five tck cycles of tap_tms
+high, clears MBIST_CTRL, so a running test is aborted as when START falls.
 With FAIL_INJECT set, every PASS bit must stay 0.
 
 If rst_n is asserted during a test, A_BIST_EN and the other inputs of every

@@ -176,7 +176,8 @@ Every weight is updated once a control sample::
 
 While the models are not valid the output is therefore silent from the next
 control sample on, and the weights cannot adapt with random or test data in
-the model bank.
+the model bank. A change of MODELS_VALID during an update applies to the
+weights written after it, so one update can mix both rules.
 
 The next output is accumulated from the new weights as they are written. Each
 block of ``LANES`` consecutive taps of filter ``f`` adds::
@@ -238,11 +239,12 @@ Schedule of one control sample
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The phases run in the order below. The output phase starts once reference 5
-has been accepted and the previous sample's update has ended. The other
-phases start once microphone 7 has been accepted and the output phase has
-formed its four samples. Budgets are in clk cycles, with ``P = ceil(32 /
-LANES)`` passes of the filtered-x and ``B = ceil(128 / LANES)`` blocks a
-filter. The testbench fails a phase that exceeds its budget.
+has been accepted, the previous sample's update has ended and its four words
+have been taken. The other phases start once microphone 7 has been accepted
+and the output phase has formed its four samples. Budgets are in clk cycles,
+with ``P = ceil(32 / LANES)`` passes of the filtered-x and ``B = ceil(128 /
+LANES)`` blocks a filter. The testbench fails a phase that exceeds its
+budget.
 
 ==================  ============================================  ==============  ===========
 Phase               Mapping                                       Budget          At 16 lanes
@@ -251,7 +253,7 @@ Output              Reads ``W[f][0]`` of the 24 filters from the  100           
                     weight banks, forms ``T[s]`` on the lanes
                     and the tree, and loads the output buffer.
                     Counted from the acceptance of reference 5
-                    to the first output word offered.
+                    to the sample's own first output word.
 Filtered-x          Lane ``l`` of pass ``p`` holds model          ``P (384 +      1,024
                     ``M = p LANES + l`` at one tap while the six  6 LANES)
                     reference samples of that lag are broadcast,  + 64``
@@ -443,14 +445,18 @@ ready outputs are launched by axi_clk alone. Four clk cycles cover the
 synchronizer, two axi_clk edges for the AXI master's handshake, and the
 clock_phase register. While the synchronized reset is active, sample_ready,
 antinoise_valid, axi_awready, axi_wready, axi_arready, axi_bvalid and
-axi_rvalid are low. The first AXI transfer is accepted on the axi_clk edge
-after the synchronized release: the second axi_clk edge after rst_n rises,
-or the third when rst_n rises in the clk cycle in which ``clock_phase`` is
-high. The first stream word is accepted once the memory clear has ended.
+axi_rvalid are low. The first read is accepted on the axi_clk edge after
+the synchronized release: the second axi_clk edge after rst_n rises, or the
+third when rst_n rises in the clk cycle in which ``clock_phase`` is high. A
+write, whose ready is registered, is accepted one axi_clk edge later. The
+first stream word is accepted once the memory clear has ended.
 
 tap_trst_n clears the TAP asynchronously. One tck cycle is longer than the
 three clk cycles that the start synchronizer needs to see the start level
 fall. The TAP also reaches Test-Logic-Reset with five tck cycles of TMS high.
+Test-Logic-Reset, however it is reached, clears the MBIST control register,
+so a running test is aborted as when the start bit falls. Only tap_trst_n
+and the next rise of the start bit clear the status copy.
 
 Modes
 ~~~~~
@@ -495,9 +501,10 @@ Memory test
 -----------
 
 A start request from the TAP is granted by the sequencer between control
-samples: a control sample that has begun is completed, and sample_ready stays
-low from the request until the clear after the test. All 19 macros are tested
-at once:
+samples: a control sample that has begun is completed, channels 1 to 13
+included, and sample_ready stays low from the request, or from that sample's
+channel 13, until the clear after the test. All 19 macros are tested at
+once:
 
 1. Park: A_MEN and A_BIST_MEN are low for one cycle, A_BIST_EN rises, and
    they stay low for one more cycle.

@@ -2,7 +2,8 @@
 
 design = "design.json"
 
-# The kit's extra rules run at a release only, as the sign-off does for a release over 10,000 cells
+# The kit's extra DRC rules are left out of every run, as the sign-off leaves them out at a release of
+# over 10,000 cells
 [decks]
 extra_rules = false
 
