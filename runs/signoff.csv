@@ -8,20 +8,20 @@ lapidary_fxap,bench_solve_cycles,1433
 lapidary_fxap,bench_update_cycles,24990
 lapidary_fxap,bench_update_end_ns,1.05301e+06
 lapidary_fxap,bench_update_start_ns,859321
-lapidary_fxap,cell_area_um2,2.28731e+06
+lapidary_fxap,cell_area_um2,2.28378e+06
 lapidary_fxap,core_area_um2,6.37839e+06
 lapidary_fxap,die_area_um2,6.92157e+06
 lapidary_fxap,die_aspect,1.60139
 lapidary_fxap,excepted_endpoints,107100
 lapidary_fxap,exceptions,14
-lapidary_fxap,hold_slack_ns,0.03696
+lapidary_fxap,hold_slack_ns,0.038636
 lapidary_fxap,max_delays_ns,47.7505
 lapidary_fxap,period_ns,7.7505
-lapidary_fxap,power_mw,138.945
-lapidary_fxap,setup_slack_ns,0.223819
-lapidary_fxap,synth_cells,109977
+lapidary_fxap,power_mw,143.422
+lapidary_fxap,setup_slack_ns,0.218543
+lapidary_fxap,synth_cells,110211
 lapidary_fxap,timed_endpoints,255534
-lapidary_fxap,wire_length_um,1.08818e+07
+lapidary_fxap,wire_length_um,1.09313e+07
 lapidary_fxap_eco,bench_antinoise_latency_cycles,22
 lapidary_fxap_eco,bench_filterx_cycles,1765
 lapidary_fxap_eco,bench_gram_cycles,976
