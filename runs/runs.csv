@@ -52,3 +52,8 @@ r12_route,2026-12-26,b8d6412,final,8,141224,2287314,0.229,0.000,0.044,0,0,fresh 
 signoff_r12,2026-12-26,72b5b47,signoff,8,141224,2287314,0.224,0.000,0.037,0,0,fresh clone; make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12: SIGNOFF PASS (30 passed; frozen levels faults record N/A) and every own check passing; exit 0 after 2543 s; runs/signoff_r12.rst
 ci_r12,2026-12-26,ec5ca67,ci,8,141224,2287314,0.229,0.000,0.044,0,0,clean clone with an empty HOME; .ci/run passed in 1098 s (18 min 18 s): model tests 22 s; function checks beside synthesis layout and early check 768 s; checks of the routed layout 242 s; views 64 s; final DEF equals r12_route
 release_r12,2026-12-26,ec5ca67,signoff,8,141224,2287314,0.224,0.000,0.037,0,0,fresh clone; signoff --release whole on signoff/lapidary_fxap.toml beside a CI run: SIGNOFF PASS (31 passed; frozen levels faults N/A) in 2726 s; record 25 of 25 within tolerance; runs/signoff_r12.rst
+r12_rebuild,2026-12-26,8ef6f79,final,8,141224,2287314,0.229,0.000,0.044,,0,clone of release 2.1 on a new machine; make final at 6 threads in 451 s; final readings and placed cells equal r12_route's; baseline for make routed_result and its cases (passed in 31 s)
+r13_route,2026-12-26,751deb3,final,8,140445,2283782,0.206,0.000,0.040,,0,fresh clone; make final at 6 threads from nothing in 576 s; RTL repairs of the TAP reset; cycle counters; CYCLES_OUTPUT and held model writes; global route +0.121 ns setup; 0 markers on every routed stage; clock tree deeper than r12_route (insertion 2.809 ns); runs/signoff_r13.rst
+signoff_r13,2026-12-26,8e67d2f,signoff,8,140445,2283782,0.219,,0.039,,0,whole make signoff with --record at 12 jobs; SIGNOFF PASS 30 passed; every own check passed incl. routed_result; exit 0 after 3533 s; runs/signoff_r13.rst
+ci_r13,2026-12-26,d248185,ci,8,140445,2283782,0.206,0.000,0.040,,0,clean clone with an empty HOME beside the release check; .ci/run passed in 1460 s: model tests 40 s; function checks beside synthesis layout and early check 1004 s; checks of the routed layout 335 s (routed_result passed; its four cases as expected); views 79 s; final DEF equals r13_route
+release_r13,2026-12-26,d248185,signoff,8,140445,2283782,0.219,,0.039,,0,signoff --release whole at 8 jobs beside the clean-clone CI; SIGNOFF PASS 31 passed; record 25 of 25; 3895 s; runs/signoff_r13.rst
