@@ -29,7 +29,7 @@ Pins
 
 The 224 signal pins lie on the die edge as placed in the layout, only where
 no macro faces the edge. The counts below were taken from the LEF abstract
-of release 2.1 (``views/lapidary_fxap.lef``, layout ``r12_route``).
+of release 2.2 (``views/lapidary_fxap.lef``, layout ``r13_route``).
 
 =======  =========  ====  ================================================================
 Edge     Layer      Pins  Ports
@@ -310,22 +310,23 @@ violation. The top is then timed in all four modes at the three corners,
 once with the timing models and once flat with the final netlist and its
 extraction, with the exceptions of the sections Clocks and Resets only.
 
-In the layout of release 2.1 every signal input of the block drives one
+In the layout of release 2.2 every signal input of the block drives one
 sg13g2_buf_4 in the core row nearest its pin, and every signal output is
 driven by one or by its own tie cell, so every port net is short. On that
-layout (run ``signoff_r12``, ``make top_views``) the model is at most
-3.6 ps optimistic at any port against flat timing, and at most 9.9 ps
+layout (run ``signoff_r13``, ``make top_views``) the model is at most
+4.6 ps optimistic at any port against flat timing, and at most 10.7 ps
 pessimistic. The worst of each, with the model's optimism positive:
 
 ==============  ======  ============================  =================================
 Modes           Corner  Worst optimism                Worst pessimism
 ==============  ======  ============================  =================================
-func, mbist     slow    +3.6 ps, tap_tdi setup        9.8 ps, axi_arready setup
-func, mbist     typ     +2.7 ps, tap_tdi setup        5.9 ps, axi_arready setup
-func, mbist     fast    +1.8 ps, tap_tdi setup        3.2 ps, antinoise_valid setup
-shift, capture  slow    +3.6 ps, tap_tdi setup        9.9 ps, scan_out[9] setup
-shift, capture  typ     +2.7 ps, tap_tdi setup        5.9 ps, scan_out[8] setup
-shift, capture  fast    +1.8 ps, tap_tdi setup        3.3 ps, antinoise_valid setup
+func, mbist     slow    +4.6 ps, tap_tdi setup        9.9 ps, antinoise_valid setup
+func, mbist     typ     +4.2 ps, tap_tms setup        4.8 ps, tap_tdo setup
+func, mbist     fast    +3.1 ps, tap_tms setup        4.4 ps, antinoise_valid setup
+shift           slow    +4.6 ps, tap_tdi setup        10.7 ps, scan_out[15] setup
+capture         slow    +4.6 ps, tap_tdi setup        10.6 ps, scan_out[15] setup
+shift, capture  typ     +4.2 ps, tap_tms setup        7.5 ps, scan_out[15] setup
+shift, capture  fast    +3.1 ps, tap_tms setup        4.4 ps, antinoise_valid setup
 ==============  ======  ============================  =================================
 
 The comparison fails at more than 10 ps of optimism unless the port is
@@ -337,36 +338,36 @@ repair, and it is not streamed or checked with the kit's decks.
 Results
 -------
 
-The figures of the released layout, ``r12_route``, come from the whole
-sign-off run ``signoff_r12`` and the own checks that followed it
-(``runs/signoff_r12.rst``).
+The figures of the released layout, ``r13_route``, come from the whole
+sign-off run ``signoff_r13`` and the own checks that followed it
+(``runs/signoff_r13.rst``).
 
 =================================================  =====================================  ==========  ============
 Figure                                             Value                                  Limit       Run
 =================================================  =====================================  ==========  ============
-Setup / hold slack, four modes, three corners      +0.224 / +0.037 ns                     0           slack
-Clock insertion / skew, slow                       2.466 / 0.502 ns                       3.0 / 0.6   own
-Clock insertion / skew, typical                    1.563 / 0.278 ns                       3.0 / 0.6   own
-Clock insertion / skew, fast                       1.055 / 0.164 ns                       3.0 / 0.6   own
-Clock insertion / skew, capture, slow              2.466 / 0.315 ns                       3.0 / 0.6   own
-Worst clock slew, slow                             0.275 ns                               none set    own
-Worst clock-pin slew, typical                      61.9 ps                                150 ps      clocks
-Mean clk arrival at the port registers, slow /     2.156 / 0.952 ns                       \-          clocks
+Setup / hold slack, four modes, three corners      +0.219 / +0.039 ns                     0           slack
+Clock insertion / skew, slow                       2.809 / 0.442 ns                       3.0 / 0.6   own
+Clock insertion / skew, typical                    1.823 / 0.297 ns                       3.0 / 0.6   own
+Clock insertion / skew, fast                       1.270 / 0.235 ns                       3.0 / 0.6   own
+Clock insertion / skew, capture, slow              2.809 / 0.240 ns                       3.0 / 0.6   own
+Worst clock slew, slow                             0.222 ns                               none set    own
+Worst clock-pin slew, typical                      60.4 ps                                150 ps      clocks
+Mean clk arrival at the port registers, slow /     2.563 / 1.146 ns                       \-          clocks
 fast
-Port skew at the slow corner, clk / axi_clk / tck  0.177 / 0.041 / 0.006 ns               0.5 / 0.5   clocks
+Port skew at the slow corner, clk / axi_clk / tck  0.115 / 0.023 / 0.004 ns               0.5 / 0.5   clocks
                                                                                           / 1.5
 Scan chain lengths                                 1,111 flops (chains 0, 4, 8 and 12),   \-          own
                                                    1,112 (the other 12), 17,788 in all
 Lockup latches                                     20: 3 in chain 0, 4 in 14, 13 in 15    \-          own
 MBIST through the TAP, START to DONE, clean /      10,348 / 10,355 clk cycles             50,000      own
 FAIL_INJECT
-Update-phase power, typical                        138.9 mW, 7.378 mW of it in the SRAMs  \-          power
+Update-phase power, typical                        143.4 mW, 7.378 mW of it in the SRAMs  \-          power
                                                    (estimate)
-Static IR drop, VDD / VSS                          0.704% / 1.179%                        1.6%        ir
+Static IR drop, VDD / VSS                          0.719% / 1.225%                        1.6%        ir
 =================================================  =====================================  ==========  ============
 
-The macros' clock pins arrive from 1.964 ns at the slow corner, about
-0.19 ns before the earliest register (2.151 ns), on purpose: an SRAM input
+The macros' clock pins arrive from 2.367 ns at the slow corner, about
+0.20 ns before the earliest register (2.569 ns), on purpose: an SRAM input
 then needs less hold delay. The sign-off's setup and hold slack include the
 macros' paths with these arrivals.
 
@@ -385,7 +386,7 @@ Open items
 * Below one buffer for each logic band the clock tree is the tree
   builder's own. Its insertion follows the placement, so a new layout of
   the block can bring it anywhere up to the 3.0 ns limit (2.842 ns on
-  release 2.0, 2.466 ns on release 2.1).
+  release 2.0, 2.466 ns on release 2.1, 2.809 ns on release 2.2).
 * The timing models leave out exceptions with ``-through`` or ``-to``, so
   the bounds on the crossings between tck and clk are missing from them and
   their arcs there may be too tight.
